@@ -256,8 +256,8 @@ review of the change looked for.
        asserts asynchronously to ``axi_clk``, so a single register sampling
        it can go metastable.
      - low
-     - It passes two ``axi_clk`` stages, which the interface's one or two
-       ``axi_clk`` cycles allow.
+     - It passes two ``axi_clk`` stages, within the one or two ``axi_clk``
+       cycles that *Oshun-OBB interface*, section Resets, allows.
      - ``reset_core``
      - planned
    * - A5
