@@ -140,7 +140,7 @@ exactly one cycle with ``tobs_valid`` high. The records' count per stream
 is kept in ``RECORDS``.
 
 Latency, from the ``clk`` edge that accepts a quote to the edge that raises
-``tob*_valid`` with its record, with no other traffic:
+``tob*_valid`` with its record, with no other traffic, is at most:
 
 ============================= ===========
 slice                         cycles
@@ -149,8 +149,9 @@ slice                         cycles
 ``u_slice_nw``, ``u_slice_ne`` 13
 ============================= ===========
 
-Under traffic a record can wait in the group queue and the merge, so these
-are lower bounds. The specification's bound is 14 cycles without contention.
+A quote that meets its group's issue slot at once is one cycle faster. Under
+traffic a record can also wait in the group queue and the merge. The bound
+without contention is 14 cycles.
 
 Sustained throughput: with both streams valid every cycle and series spread
 evenly over the slices and groups, the block accepts 2.0 quotes per cycle
