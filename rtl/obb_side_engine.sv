@@ -11,8 +11,9 @@ module obb_side_engine #(
   input  logic        keep_mode,
   input  logic        insert_mode,
   input  logic        delete_mode,
-  input  logic [31:0] price,
-  input  logic [31:0] size,
+  input  logic        capture,
+  input  logic [31:0] next_price,
+  input  logic [31:0] next_size,
   output logic [63:0] best,
   output logic        best_changed
 );
@@ -22,6 +23,9 @@ module obb_side_engine #(
   logic [LEVELS-1:0][63:0] ladder_q;
   logic [LEVELS-1:0][63:0] shifted;
   logic [LEVELS-1:0][63:0] read_data;
+
+  logic [31:0]       price_q [WORDS];
+  logic [31:0]       size_q;
 
   logic [LEVELS-1:0] equal;
   logic [LEVELS-1:0] better;
@@ -68,14 +72,25 @@ module obb_side_engine #(
     end
   end
 
+  // Each level pair compares against its own copy of the price, which keeps
+  // the fan-out off the start of the compare cycle.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      for (int k = 0; k < WORDS; k++) begin
+        price_q[k] <= next_price;
+      end
+      size_q <= next_size;
+    end
+  end
+
   // level compares
   for (genvar j = 0; j < LEVELS; j++) begin : g_compare
-    assign equal[j] = price == ladder_q[j][31:0];
+    assign equal[j] = price_q[j/2] == ladder_q[j][31:0];
     if (ASK) begin : g_ask
-      assign better[j] = (ladder_q[j][31:0] == 32'd0) || (price < ladder_q[j][31:0]);
+      assign better[j] = (ladder_q[j][31:0] == 32'd0) || (price_q[j/2] < ladder_q[j][31:0]);
     end
     else begin : g_bid
-      assign better[j] = price > ladder_q[j][31:0];
+      assign better[j] = price_q[j/2] > ladder_q[j][31:0];
     end
     assign hit[j] = equal[j] | better[j];
   end
@@ -109,18 +124,18 @@ module obb_side_engine #(
 
   always_ff @(posedge clk) begin
     if (insert_mode) begin
-      new_level_q <= {size, price};
+      new_level_q <= {size_q, price_q[0]};
     end
   end
 
   // new level 0
-  assign size_differs = size != ladder_q[0][63:32];
+  assign size_differs = size_q != ladder_q[0][63:32];
   assign changed_d = (insert_mode & (better[0] | (equal[0] & size_differs)))
                    | (delete_mode & equal[0]);
 
   always_comb begin
     if (insert_mode & hit[0]) begin
-      best_d = {size, price};
+      best_d = {size_q, price_q[0]};
     end
     else if (delete_mode & equal[0]) begin
       best_d = ladder_q[1];

@@ -45,10 +45,6 @@ module obb_slice_group #(
   logic [7:0]            compare_row_q;
   logic [31:0]           compare_id_q;
   logic [47:0]           compare_time_q;
-  logic [31:0]           bid_price_q;
-  logic [31:0]           bid_size_q;
-  logic [31:0]           ask_price_q;
-  logic [31:0]           ask_size_q;
   logic                  bid_keep_q;
   logic                  bid_insert_q;
   logic                  bid_delete_q;
@@ -74,21 +70,22 @@ module obb_slice_group #(
   // group queue
   obb_group_queue #(
     .WIDTH(ENTRY_BITS),
+    .KEY_BITS(8),
     .DEPTH(6)
   ) u_queue (
     .clk(clk),
     .reset(reset),
     .push(push),
-    .push_data({push_clear, push_marker, push_row, push_data}),
+    .push_data({push_clear, push_marker, push_data, push_row}),
     .pop(issue),
     .not_empty(not_empty),
-    .head(head)
+    .head(head),
+    .head_key(head_row)
   );
 
   assign head_clear = head[217];
   assign head_marker = head[216];
-  assign head_row = head[215:208];
-  assign head_data = head[207:0];
+  assign head_data = head[215:8];
 
   // issue, on this group's slot
   assign issue = slot & not_empty & ~hold & ~clear_block;
@@ -113,7 +110,7 @@ module obb_slice_group #(
     if (issue) begin
       issue_clear_q <= head_clear;
       issue_marker_q <= head_marker;
-      issue_row_q <= head_row;
+      issue_row_q <= head[7:0];
       issue_data_q <= head_data;
       issue_bypass_q <= compare_valid_q & (compare_row_q == head_row);
     end
@@ -150,10 +147,6 @@ module obb_slice_group #(
       compare_row_q <= issue_row_q;
       compare_id_q <= issue_data_q[31:0];
       compare_time_q <= issue_data_q[207:160];
-      bid_price_q <= issue_data_q[63:32];
-      bid_size_q <= issue_data_q[95:64];
-      ask_price_q <= issue_data_q[127:96];
-      ask_size_q <= issue_data_q[159:128];
     end
   end
 
@@ -198,8 +191,9 @@ module obb_slice_group #(
     .keep_mode(bid_keep_q),
     .insert_mode(bid_insert_q),
     .delete_mode(bid_delete_q),
-    .price(bid_price_q),
-    .size(bid_size_q),
+    .capture(issue_valid_q),
+    .next_price(issue_data_q[63:32]),
+    .next_size(issue_data_q[95:64]),
     .best(bid_best),
     .best_changed(bid_changed)
   );
@@ -217,8 +211,9 @@ module obb_slice_group #(
     .keep_mode(ask_keep_q),
     .insert_mode(ask_insert_q),
     .delete_mode(ask_delete_q),
-    .price(ask_price_q),
-    .size(ask_size_q),
+    .capture(issue_valid_q),
+    .next_price(issue_data_q[127:96]),
+    .next_size(issue_data_q[159:128]),
     .best(ask_best),
     .best_changed(ask_changed)
   );

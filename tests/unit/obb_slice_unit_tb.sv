@@ -2,7 +2,7 @@
 
 module obb_slice_unit_tb;
 
-  localparam int LEVELS = 10;
+  parameter int LEVELS = 10;
   localparam int CREDITS = 6;
 
   typedef struct {
@@ -82,6 +82,7 @@ module obb_slice_unit_tb;
   int  hold_rate = 0;
   bit  sending = 1'b0;
   int  row_pick [2];
+  int  walk_step [2] = '{0, 0};
   logic [1:0] hold_history = 2'b00;
   bit  clear_busy_seen = 1'b0;
 
@@ -184,7 +185,7 @@ module obb_slice_unit_tb;
   function automatic logic [8:0] pick_row(int g);
     logic [7:0] low;
     case (mode)
-      1: low = 8'(row_pick[g]);
+      1, 6: low = 8'(row_pick[g]);
       2: begin
         low = 8'(row_pick[g]);
         row_pick[g] = row_pick[g] ^ 1;
@@ -203,7 +204,7 @@ module obb_slice_unit_tb;
     entry_t entry;
     int     kind;
     entry.row = pick_row(g);
-    kind = (mode == 4) ? 99 : $urandom_range(99);
+    kind = (mode == 4 || mode == 6) ? 99 : $urandom_range(99);
     entry.data = 208'({$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()});
     entry.data[31:0] = {13'($urandom_range(8191)), 10'd0, entry.row};
     entry.data[63:32] = random_price();
@@ -215,6 +216,55 @@ module obb_slice_unit_tb;
       entry.data[95:64] = 32'($urandom_range(4, 1));
       entry.data[127:96] = 32'($urandom_range(12, 1));
       entry.data[159:128] = 32'($urandom_range(4, 1));
+    end
+    // deep ladders: delete the best level often, so deeper levels come up
+    // to level 0 and show in the records
+    if (mode == 5) begin
+      if ($urandom_range(1)) begin
+        entry.data[63:32] = bid_book[entry.row][0][31:0];
+        entry.data[95:64] = 32'd0;
+      end
+      if ($urandom_range(1)) begin
+        entry.data[127:96] = ask_book[entry.row][0][31:0];
+        entry.data[159:128] = 32'd0;
+      end
+    end
+    // ladder walk: clear a row, fill it level by level past full, empty it
+    // from the best level, fill it from the front and empty it again
+    if (mode == 6) begin
+      int step;
+      int k;
+      step = walk_step[g] % (4 * LEVELS + 5);
+      walk_step[g]++;
+      entry.data[95:64] = 32'($urandom_range(4, 1));
+      entry.data[159:128] = 32'($urandom_range(4, 1));
+      if (step == 0) begin
+        kind = 0;
+      end
+      else if (step <= LEVELS + 1) begin
+        k = step - 1;
+        entry.data[63:32] = 32'(1000 - k);
+        entry.data[127:96] = 32'(2000 + k);
+      end
+      else if (step <= 2 * LEVELS + 2) begin
+        k = step - LEVELS - 2;
+        entry.data[63:32] = 32'(1000 - k);
+        entry.data[95:64] = 32'd0;
+        entry.data[127:96] = 32'(2000 + k);
+        entry.data[159:128] = 32'd0;
+      end
+      else if (step <= 3 * LEVELS + 3) begin
+        k = step - 2 * LEVELS - 3;
+        entry.data[63:32] = 32'(500 + k);
+        entry.data[127:96] = 32'(3000 - k);
+      end
+      else begin
+        k = step - 3 * LEVELS - 4;
+        entry.data[63:32] = 32'(500 + LEVELS - k);
+        entry.data[95:64] = 32'd0;
+        entry.data[127:96] = 32'(3000 - LEVELS + k);
+        entry.data[159:128] = 32'd0;
+      end
     end
     entry.clear = kind < 3;
     entry.marker = kind >= 3 && kind < 6;
@@ -458,6 +508,9 @@ module obb_slice_unit_tb;
     run_phase("one row per group", 1, 100, 0, 1000);
     run_phase("two rows alternating", 2, 100, 0, 1000);
     run_phase("few rows with hold", 0, 100, 40, 3000);
+    run_phase("deep ladders", 5, 100, 0, 3000);
+    run_phase("ladder walk", 6, 100, 0, 400);
+    run_phase("ladder walk, spaced", 6, 30, 0, 1000);
     run_phase("all rows", 3, 70, 10, 3000);
     run_phase("row sweep", 4, 100, 0, 600);
 
