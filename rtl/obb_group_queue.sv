@@ -28,9 +28,9 @@ module obb_group_queue #(
     end
   end
 
-  // One-hot pointers keep the head multiplexer to one AND-OR level. The key
+  // one-hot pointers keep the head multiplexer to one AND-OR level. The key
   // has its own copy of the read pointer, because it feeds the SRAM address
-  // and must not wait behind the fan-out of the wide data multiplexer.
+  // and must not wait behind the fan-out of the wide data multiplexer
   always_ff @(posedge clk) begin
     if (reset) begin
       write_q <= DEPTH'(1);

@@ -72,8 +72,8 @@ module obb_side_engine #(
     end
   end
 
-  // Each level pair compares against its own copy of the price, which keeps
-  // the fan-out off the start of the compare cycle.
+  // each level pair compares against its own copy of the price, which keeps
+  // the fan-out off the start of the compare cycle
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int k = 0; k < WORDS; k++) begin
@@ -113,8 +113,8 @@ module obb_side_engine #(
   assign take_upper_d = {LEVELS{insert_mode & ~any_equal}} & hit_before;
   assign take_lower_d = {LEVELS{delete_mode}} & (equal | equal_before);
 
-  // With no entry in the compare stage every select loads low, so the shift
-  // gives an empty ladder. The ladder clear writes rely on this.
+  // with no entry in the compare stage every select loads low, so the shift
+  // gives an empty ladder. The ladder clear writes rely on this
   always_ff @(posedge clk) begin
     keep_q <= keep_d;
     take_new_q <= take_new_d;

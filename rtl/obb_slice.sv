@@ -44,7 +44,7 @@ module obb_slice #(
   logic [1:0]   record_marker;
   logic [207:0] record_data [2];
 
-  // Scan chains are stitched by the layout flow.
+  // scan chains are stitched by the layout flow
   assign scan_out = 8'd0;
 
   // input registers
@@ -108,8 +108,8 @@ module obb_slice #(
     end
   end
 
-  // The clear pin goes straight to the busy register, so that busy shows in
-  // the cycle after the pulse as the top expects.
+  // the clear pin goes straight to the busy register, so that busy shows in
+  // the cycle after the pulse as the top expects
   always_ff @(posedge clk) begin
     clear_busy <= ~rst_n | reset_q | clear | clear_q | clear_pending_q | clearing_q;
   end
@@ -153,8 +153,8 @@ module obb_slice #(
     end
   end
 
-  // Group 0 writes back on odd slots and group 1 on even ones, so the phase
-  // picks the only group that can send a record in this cycle.
+  // group 0 writes back on odd slots and group 1 on even ones, so the phase
+  // picks the only group that can send a record in this cycle
   always_ff @(posedge clk) begin
     if (|record_valid) begin
       out_data <= phase_q ? record_data[0] : record_data[1];

@@ -103,9 +103,9 @@ module obb_slice_group #(
     end
   end
 
-  // The entry issued two cycles earlier is in the compare stage now. When it
+  // the entry issued two cycles earlier is in the compare stage now. When it
   // has the same row, the SRAM read misses its write, so the ladder is taken
-  // from its shift output instead.
+  // from its shift output instead
   always_ff @(posedge clk) begin
     if (issue) begin
       issue_clear_q <= head_clear;
@@ -161,8 +161,8 @@ module obb_slice_group #(
     end
   end
 
-  // Reads fall on this group's slots and write-backs three cycles later, so
-  // the two never meet. The ladder clear writes on every cycle.
+  // reads fall on this group's slots and write-backs three cycles later, so
+  // the two never meet. The ladder clear writes on every cycle
   assign sram_write = shift_valid_q | clear_write;
   assign sram_enable = issue | sram_write;
   always_comb begin

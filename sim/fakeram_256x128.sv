@@ -1,5 +1,3 @@
-// Simulation model with the kit macro's name and pins. A write replaces the
-// word, where the kit's own model ORs it into the old contents.
 module fakeram_256x128 #(
   parameter int BITS = 128,
   parameter int WORD_DEPTH = 256,
@@ -23,6 +21,8 @@ module fakeram_256x128 #(
           mem[i] <= 'x;
         end
       end
+      // a write replaces the word, where the kit's own model ORs it into the
+      // old contents
       else if (we_in) begin
         mem[addr_in] <= wd_in;
       end

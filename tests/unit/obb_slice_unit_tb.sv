@@ -279,8 +279,8 @@ module obb_slice_unit_tb;
     sent[g].push_back(entry);
   endtask
 
-  // The model applies an entry when its credit returns, that is when the
-  // slice issues it, so a ladder clear can fall between queued entries.
+  // the model applies an entry when its credit returns, that is when the
+  // slice issues it, so a ladder clear can fall between queued entries
   task automatic apply_entry(int g);
     entry_t      entry;
     bit          bid_changed;
@@ -320,7 +320,7 @@ module obb_slice_unit_tb;
 
   // monitor and driver, both on the falling edge
   // A marker carries no data, so its group is taken from the slice's own
-  // record select at the edge that loads the output register.
+  // record select at the edge that loads the output register
   int record_group = 0;
 
   always @(posedge clk) begin
@@ -334,6 +334,7 @@ module obb_slice_unit_tb;
     end
   end
 
+  // monitor and driver, both on the falling edge
   always @(negedge clk) begin
     int g;
     int latency;
