@@ -1,0 +1,14 @@
+# synthesis, layout, simulation and equivalence tools
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# synthesis: one netlist per level, see tools/synth.tcl for its arguments
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# layout: a stage script runs in a fresh session and exits
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
