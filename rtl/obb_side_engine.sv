@@ -1,5 +1,5 @@
 module obb_side_engine #(
-  parameter int LEVELS = 10,
+  parameter int LEVELS = 12,
   parameter bit ASK = 1'b0
 ) (
   input  logic        clk,

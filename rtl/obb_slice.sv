@@ -1,5 +1,5 @@
 module obb_slice #(
-  parameter int LEVELS = 10
+  parameter int LEVELS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
