@@ -33,7 +33,7 @@ Book rules
 ----------
 
 Each series has a bid ladder and an ask ladder of ``LEVELS`` levels
-(``LEVELS`` = 10). Bids are kept in descending price order and asks in
+(``LEVELS`` = 12). Bids are kept in descending price order and asks in
 ascending price order. An empty level reads as price 0 and size 0 and sits
 below every valid level. A side of a quote is applied as follows, bid and ask
 independently.

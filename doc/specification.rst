@@ -30,7 +30,7 @@ clocks                       ``core_clk`` on port ``clk``, ``axi_clk`` from the
                              divider clock gate, ``axi_clk_out`` on the port of
                              that name
 modes                        ``func``, ``shift``
-sizing parameter             ``LEVELS``, levels per side, even, 4 to 12, set to 10
+sizing parameter             ``LEVELS``, levels per side, even, 4 to 12, set to 12
 SRAM wrappers                ``obb_sram_256x128`` (kit macro
                              ``fakeram_256x128``), ``obb_sram_2048x39`` (kit
                              macro ``fakeram7_2048x39``)
@@ -204,8 +204,10 @@ Slice
 A slice holds 512 series in two groups of 256. Row bit 8 selects the group.
 Each group has a group queue of 6 entries, a bid engine and an ask engine,
 and ``LEVELS/2`` macros ``obb_sram_256x128`` per engine, each word holding two
-levels of 64 bits (price and size). At ``LEVELS`` = 10 a slice holds 20
-macros. Both engines of a group take the same entry in the same cycle.
+levels of 64 bits (price and size). At ``LEVELS`` = 12 a slice holds 24
+macros. ``LEVELS`` was planned at 10 and set to 12 after the first synthesis,
+because 12 gives the slice cell count nearest the 55,000-cell estimate
+(33,582 cells against 29,469 at 10). Both engines of a group take the same entry in the same cycle.
 
 Each group issues at most one entry every second cycle. Group 0 issues on
 even cycles and group 1 on odd cycles, counted from reset, so a slice emits at
