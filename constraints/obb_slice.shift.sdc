@@ -1,0 +1,22 @@
+create_clock -name core_clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 24 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/obb_slice.ports.sdc
+
+# scan chains, with the top's shift budget
+set_input_delay {*}$core -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
