@@ -40,14 +40,16 @@ foreach inst $macros {
   dict set engine_macros [list $group $side] $word $inst
 }
 
-# Four engines in column pairs (three and two macros) need four channels. Where they come out under
-# min_channel, seven columns of three rows are used instead, so that each channel keeps room for its
-# engine's per-level logic; an engine may then reach into the next channel.
-set pair_channel [expr {($width - $front_strip - 8 * $macro_width) / 4}]
-if {$pair_channel >= $min_channel} {
-  set columns 8
+# Each engine takes a pair of columns, three rows high, facing one channel. Where the channels come
+# out under min_channel, the macros are packed into as few columns of three as they fill, so that each
+# channel keeps room for its engine's per-level logic; an engine may then reach into the next channel.
+set pair_columns [expr {2 * [llength $engines]}]
+set packed_columns [expr {([llength $macros] + 2) / 3}]
+set pair_channel [expr {($width - $front_strip - $pair_columns * $macro_width) / [llength $engines]}]
+if {$pair_channel >= $min_channel || $packed_columns >= $pair_columns} {
+  set columns $pair_columns
 } else {
-  set columns 7
+  set columns $packed_columns
 }
 set channels [expr {($columns + 1) / 2}]
 set channel [expr {floor(($width - $front_strip - $columns * $macro_width) / $channels / $site_width) * $site_width}]
@@ -79,15 +81,13 @@ for {set column 0} {$column < $columns} {incr column} {
     lappend column_slots($column) [list $column_x [lindex $row_y $row] $orientation]
   }
 }
-if {$columns == 8} {
-  # each engine: the column before its channel holds words 0, 2 and 4, the column after it 1 and 3
+if {$columns == $pair_columns} {
+  # words alternate across the channel, level 0 in the middle row
   set engine_index 0
   foreach engine $engines {
-    set before $column_slots([expr {2 * $engine_index}])
-    set after $column_slots([expr {2 * $engine_index + 1}])
-    set order [list [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1] [lindex $before 2]]
     foreach word [lsort -integer [dict keys [dict get $engine_macros $engine]]] {
-      dict set placement [dict get $engine_macros $engine $word] [lindex $order $word]
+      set column [expr {2 * $engine_index + $word % 2}]
+      dict set placement [dict get $engine_macros $engine $word] [lindex $column_slots($column) [expr {$word / 2}]]
     }
     incr engine_index
   }
