@@ -20,8 +20,8 @@ if {$level eq "obb_top"} {
   read_liberty $env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 }
 
-# cells the layout can't use or scan can't replace
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*}
+# cells the layout can't use or scan can't replace; DFFASRHQN stays for the reset synchronizers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG*}
 unset_dont_use {ICGx2_ASAP7_75t_R}
 
 # registers stay as written, in their own polarity
