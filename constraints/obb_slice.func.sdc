@@ -15,7 +15,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/obb_slice.ports.sdc
 
-# The chains carry no data while scan_en is low, so the scan ports have no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-# The chain outputs are sampled only in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan chains, idle in this mode, with the lane budget
+set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 20 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

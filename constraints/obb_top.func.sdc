@@ -50,7 +50,8 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 # Asynchronous assertion has no hold requirement against the clock.
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
-# The chains carry no data while scan_en is low, so the scan ports have no functional path.
-set_false_path -from [get_ports {scan_in[*]}]
-# The chain outputs are sampled only in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan chains, idle in this mode, with the quote and record budgets
+set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
