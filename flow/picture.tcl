@@ -8,9 +8,5 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $::env(IMAGE)
+# cells and macros over the outline, without wires or pin shapes
+save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Instances/Physical/* false} $::env(IMAGE)
