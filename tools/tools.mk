@@ -11,4 +11,4 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # layout: a stage script runs in a fresh session and exits
-LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit
