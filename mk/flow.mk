@@ -9,7 +9,7 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 SLICE := $(BUILD)/obb_slice
 SLICE_SDC := constraints/obb_slice.func.sdc
 SLICE_FLOW := flow/common.tcl flow/obb_slice/settings.tcl
-SLICE_STAGE = $(LAYOUT_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+SLICE_STAGE = $(LAYOUT) -threads $(FLOW_THREADS)
 
 $(SLICE)/synth.hash: $(RTL_FILES) tools/synth.tcl constraints/obb_slice.func.sdc constraints/obb_slice.ports.sdc FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)

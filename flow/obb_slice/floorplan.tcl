@@ -115,7 +115,7 @@ dict for {inst slot} $placement {
 }
 
 # pins on the spine edge, south to north: data bits with input and output interleaved, clk at the
-# middle, then the lane control and scan at the north end
+# middle, then the lane control and scan at the north end; the west slices are this layout placed MY
 set south {}
 set north {}
 for {set bit 0} {$bit < 208} {incr bit} {
