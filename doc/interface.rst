@@ -142,12 +142,12 @@ is kept in ``RECORDS``.
 Latency, from the ``clk`` edge that accepts a quote to the edge that raises
 ``tob*_valid`` with its record, with no other traffic, is at most:
 
-============================= ===========
-slice                         cycles
-============================= ===========
-``u_slice_sw``, ``u_slice_se`` 11
-``u_slice_nw``, ``u_slice_ne`` 13
-============================= ===========
+============================== ===========
+slice                          cycles
+============================== ===========
+``u_slice_sw``, ``u_slice_se`` 12
+``u_slice_nw``, ``u_slice_ne`` 14
+============================== ===========
 
 A quote that meets its group's issue slot at once is one cycle faster. Under
 traffic a record can also wait in the group queue and the merge. The bound
@@ -271,8 +271,12 @@ the slice and row of ``DIR_ENTRY`` (after the row clear, if both are set).
 record of every quote looked up before the commit on that slice's group has
 been sent. Quotes keep flowing meanwhile.
 
-A commit takes one lookup slot: quotes accepted before it are looked up before
-the write, those accepted after it are looked up after.
+A commit takes one lookup slot at the ``core_clk`` edge that takes it from
+the slave: quotes accepted at or before that edge are looked up before the
+write, those accepted after it are looked up after.
+
+``drained`` is 1 after reset. With several drains outstanding it rises when
+the last of their markers has left the merge.
 
 Moving a series S from one slice or row to another:
 

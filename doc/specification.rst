@@ -285,22 +285,25 @@ lookup result register                             3       3
 lane register                                      4       4
 spine station                                      5
 slice input register                               6       5
-group slot wait (group queue)                      7       6
-issue, SRAM read (engine E0)                       8       7
-ladder register (E1)                               9       8
-select register (E2)                               10      9
-SRAM write, slice output register (E3)             11      10
-spine station                                      12
-merge register                                     13      11
-output port register, ``tob*_valid`` high          14      12
-latency in cycles (last edge minus 1)              13      11
+group queue register                               7       6
+issue, SRAM read (engine E0), worst slot           9       8
+ladder register (E1)                               10      9
+select register (E2)                               11      10
+SRAM write, slice output register (E3)             12      11
+spine station                                      13
+merge register                                     14      12
+output port register, ``tob*_valid`` high          15      13
+latency in cycles (last edge minus 1)              14      12
 ================================================== ======= =======
 
-An entry issues at the first of its group's issue edges after the slice input
-register, which is edge 7 or edge 8 on a north slice. The table takes the
-later, so without other traffic the latency is 12 or 13 cycles on a north
-slice and 10 or 11 on a south slice, and 13 and 11 are the worst cases
-(derived). The bound of this specification is 14 cycles.
+An entry is written into its group queue at the edge after the slice input
+register and issues at the first of its group's issue edges after that, which
+is edge 8 or edge 9 on a north slice. The table takes the later, so without
+other traffic the latency is 13 or 14 cycles on a north slice and 11 or 12 on
+a south slice, and 14 and 12 are the worst cases (derived). The bound of this
+specification is 14 cycles, so a north slice meets it with no cycle to spare.
+An issue straight from the slice input register would save one cycle, at the
+cost of a longer path from the input register to the SRAM address.
 
 Queue and FIFO depths
 ---------------------
