@@ -1,6 +1,4 @@
-module obb_top #(
-  parameter int LEVELS = 10
-) (
+module obb_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         aresetn,
@@ -402,9 +400,7 @@ module obb_top #(
   // south slices
   logic [3:0][7:0] slice_scan_out;
 
-  obb_slice #(
-    .LEVELS(LEVELS)
-  ) u_slice_sw (
+  obb_slice u_slice_sw (
     .clk(clk),
     .rst_n(core_rst_n_q),
     .in_valid(lane_valid[0]),
@@ -424,9 +420,7 @@ module obb_top #(
     .scan_out(slice_scan_out[0])
   );
 
-  obb_slice #(
-    .LEVELS(LEVELS)
-  ) u_slice_se (
+  obb_slice u_slice_se (
     .clk(clk),
     .rst_n(core_rst_n_q),
     .in_valid(lane_valid[1]),
@@ -491,9 +485,7 @@ module obb_top #(
     .slice_clear_busy(nw_clear_busy)
   );
 
-  obb_slice #(
-    .LEVELS(LEVELS)
-  ) u_slice_nw (
+  obb_slice u_slice_nw (
     .clk(clk),
     .rst_n(nw_rst_n),
     .in_valid(nw_in_valid),
@@ -557,9 +549,7 @@ module obb_top #(
     .slice_clear_busy(ne_clear_busy)
   );
 
-  obb_slice #(
-    .LEVELS(LEVELS)
-  ) u_slice_ne (
+  obb_slice u_slice_ne (
     .clk(clk),
     .rst_n(ne_rst_n),
     .in_valid(ne_in_valid),
