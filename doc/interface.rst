@@ -219,7 +219,8 @@ AXI4-Lite, 32-bit data, byte addresses, ``s_axi_*addr[1:0]`` ignored. All
 registers are on ``axi_clk``, except the counters, which run on
 ``core_clk`` and are read over a timed path. Writes follow ``s_axi_wstrb``
 byte by byte. An address not in the table answers ``SLVERR`` (read data 0)
-and writes nothing.
+and writes nothing. A write to ``STATUS`` or a counter answers ``OKAY`` and
+changes nothing.
 
 ======= ============== ====== ===================================================
 offset  name           access fields
@@ -249,7 +250,10 @@ The counters are 32 bits, wrap, and are cleared by the core reset only.
 Commands
 ~~~~~~~~
 
-A write to ``DIR_COMMIT`` or ``BOOK_CLEAR`` is a command. It passes to
+A write to ``DIR_COMMIT`` with ``s_axi_wstrb[0]`` set is a command, and its
+bits [15:8] read as 0 when ``s_axi_wstrb[1]`` is low. A write to
+``BOOK_CLEAR`` with ``s_axi_wstrb[0]`` and bit 0 set is a command. Other
+writes to these two registers answer ``OKAY`` and do nothing. It passes to
 ``core_clk`` once, and its write response is sent when the core has taken it.
 While the directory sweep, a book clear or an earlier command is in progress,
 a command waits in the slave and the AXI write channels stay not ready, so the
@@ -308,8 +312,8 @@ book clear against quotes in flight            every accepted quote is applied a
 two commands back to back                      the second waits (write channel not ready) until
                                                the first is done
 AXI read during a command                      served at once; ``STATUS`` shows the command busy
-write to ``DIR_ID`` or ``DIR_ENTRY`` while a   allowed; the waiting command already holds its own
-command waits                                  copy of both
+write to ``DIR_ID`` or ``DIR_ENTRY`` while a   waits with the write channels until the command's
+command waits                                  response, and does not change the waiting command
 AW before W, W before AW, both together        all accepted; the write acts when both have arrived
 ============================================== =====================================================
 
@@ -352,7 +356,9 @@ While ``aresetn`` is low, every AXI ready and valid output is low.
 
 First access after a reset: a quote is accepted when ``qin*_ready`` rises,
 after the sweep (``STATUS[0]`` falls). An AXI access is accepted from the
-second ``axi_clk`` edge after release; a command then waits for the sweep.
+second ``axi_clk`` edge after release (after a joint reset, the second edge
+after the joint reset's own synchronizer releases); a command then waits for
+the sweep.
 
 Slice ports (``obb_slice``)
 ---------------------------
