@@ -10,6 +10,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# the SRAM macro has a typical view only, so it takes 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
 # functional mode holds the scan enable low
 set_case_analysis 0 [get_ports scan_en]
 

@@ -13,6 +13,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# the SRAM macro has a typical view only, so it takes 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
 # shift mode: scan enabled, reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
