@@ -1,0 +1,36 @@
+set macro_masters {fakeram7_2048x39}
+source flow/common.tcl
+source flow/obb_top/settings.tcl
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+load_design obb_top $::env(IN) $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# a first placement orders the scan chains
+global_placement -skip_io -density $place_density
+source flow/obb_top/scan_stitch.tcl
+
+# timing-driven placement and repair
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# timing at the slow corner with derates and uncertainty, ideal clocks
+set report_dir $::env(REPORTS)
+file mkdir $report_dir
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1 > $report_dir/place_wns.rpt
+report_tns -digits 1 > $report_dir/place_tns.rpt
+report_worst_slack -min -digits 1 > $report_dir/place_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/place_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
+report_design_area
+
+write_stage $::env(OUT)
+write_def $::env(DEF)

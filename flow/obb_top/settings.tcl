@@ -1,0 +1,34 @@
+# floorplan targets
+set spine_width 80.0
+set south_band 40.0
+set slice_channel 12.0
+set directory_gap 4.3
+set directory_bottom 40.0
+set macro_halo 1.08
+set slice_halo 0.54
+set tap_distance 25
+set row_min_height 10.0
+set row_min_width 5.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set pin_layer M5
+
+# Slice origins and directory rows sit on this grid so that the slices' M4 pins and rows and the
+# SRAMs' pins fall on the top's tracks (lcm of the 0.27 um row, 0.048 um M4 pitch and 0.054 um site).
+set placement_grid 2.16
+set column_grid 0.432
+
+# stations and merge register, by hierarchy name, in fences
+set station_pattern {^u_station_n[ew]\.}
+set merge_pattern {^u_merge\.merge_}
+set station_height 420.0
+set merge_height 200.0
+set region_fill 0.35
+
+# scan chains of the top's own registers, after the 32 of the slices
+set scan_first_chain 32
+set scan_chains 4
+
+# placement
+set place_density 0.65
