@@ -25,6 +25,7 @@ module obb_steer_queue #(
 );
 
   localparam int ENTRY_WIDTH = 219;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
 
   logic [ENTRY_WIDTH-1:0] entry_q [DEPTH];
   logic [3:0]             write_q;
@@ -53,7 +54,7 @@ module obb_steer_queue #(
 
   always_comb begin
     if (!queue_empty) begin
-      candidate = entry_q[read_q];
+      candidate = entry_q[read_q[INDEX_WIDTH-1:0]];
     end
     else if (first_valid) begin
       candidate = first_entry;
@@ -85,10 +86,10 @@ module obb_steer_queue #(
 
   always_ff @(posedge clk) begin
     if (push_first | push_second) begin
-      entry_q[write_q] <= push_data0;
+      entry_q[write_q[INDEX_WIDTH-1:0]] <= push_data0;
     end
     if (push_first & push_second) begin
-      entry_q[write_next] <= second_entry;
+      entry_q[write_next[INDEX_WIDTH-1:0]] <= second_entry;
     end
   end
 

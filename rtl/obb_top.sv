@@ -40,9 +40,9 @@ module obb_top (
 );
 
   // queue sizes
-  localparam int STEER_DEPTH = 12;
+  localparam int STEER_DEPTH = 8;
   localparam int CREDITS = 6;
-  localparam int MERGE_DEPTH = 16;
+  localparam int MERGE_DEPTH = 12;
 
   // still to arrive after a hold: one issue per hold stage, two per group in flight, output register, station
   localparam int HOLD_RESERVE = 3 + 4 + 1 + 1;
