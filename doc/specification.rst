@@ -74,7 +74,7 @@ stage       unit             content
                              ways in both stream copies
 3           lookup, compare  tag compare against both ways and the stash, first
                              hit gives slice and row, miss counted
-4           steer            per slice an ordered steer queue of 12 entries and
+4           steer            per slice an ordered steer queue of 8 entries and
                              the lane register
 5           spine station    north slices only, one register each way near
                              y = 420 um
@@ -143,7 +143,7 @@ the units near y = 200 um directly.
 Merge
 ~~~~~
 
-The merge keeps a FIFO of 16 entries per slice, each holding one record or
+The merge keeps a FIFO of 12 entries per slice, each holding one record or
 marker. A record that reaches an empty FIFO can go into the merge register in
 the same cycle. Each cycle the merge takes up to two entries in round-robin
 order over the slices, starting after the slice served first in the previous
@@ -343,10 +343,14 @@ other group. The group queue has 6 entries, one per credit.
 Steer queue
 ~~~~~~~~~~~
 
-The admission rule reserves 6 entries in every steer queue, two each for the
-pairs in stages 2 and 3 and for the pair being admitted, since all six quotes
-can belong to one slice. The burst allowance is 6 entries (planned), 2 more
-than the plan's study used, so a steer queue holds 12 entries (derived).
+The admission rule reserves room in every steer queue for the pairs in stages
+2 and 3 and for the pair being admitted: the quotes in stage 2 count against
+every slice, since their targets are not known yet, and those in stage 3
+count against their own slice. A steer queue holds 8 entries, the plan's
+figure. The first synthesis gave 12 entries a cost of about 8,000 cells in the
+top for a burst allowance that the evenly spread workload does not use, so the
+depth went back to 8. With all six quotes counted against one slice, the
+ingress admits a pair while that slice's queue holds at most 2 entries.
 
 Merge FIFO and out_hold reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,9 +369,12 @@ station and the slice input register
 reserve (derived)                                                 9     7
 ================================================================= ===== =====
 
-The merge uses a reserve of 9 for all four slices. A FIFO of 16 entries leaves
-7 entries (derived) for bursts in which more than two slices emit in one
+The merge uses a reserve of 9 for all four slices. A FIFO of 12 entries leaves
+3 entries (derived) for bursts in which more than two slices emit in one
 cycle, since the merge sends two records a cycle and the slices can emit four.
+The reserve assumes that the merge sends nothing meanwhile, which overstates
+it: the merge takes a record from each non-empty FIFO at least every second
+cycle.
 
 Storage
 ~~~~~~~
@@ -375,15 +382,15 @@ Storage
 ================= ================================== ==================
 queue             size                               flip-flops (derived)
 ================= ================================== ==================
-steer queues      4 x 12 entries x 219 bits          10,512
-merge FIFOs       4 x 16 entries x 209 bits          13,376
+steer queues      4 x 8 entries x 219 bits           7,008
+merge FIFOs       4 x 12 entries x 209 bits          10,032
 group queues      2 x 6 entries x 218 bits per slice 2,616 per slice
 stash             2 copies x 8 entries x 44 bits     704
 ================= ================================== ==================
 
-The steer queues and merge FIFOs alone hold about 24,000 flip-flops in the
-top. The first synthesis, not the estimate of 30,000 cells, sets the top's
-area.
+The steer queues and merge FIFOs hold about 17,000 flip-flops in the top,
+which with their write and read multiplexers makes the top about 77,000
+synthesized cells against the estimate of 30,000.
 
 Directory
 ---------
