@@ -104,38 +104,6 @@ foreach x_range [list [list 0 [expr {$spine_west + $slice_halo}]] [list [expr {$
     [expr {round($x_high * $dbu)}] [expr {round($height * $dbu)}]
 }
 
-# Regions: the north stations sit in the spine above the directory and the merge register in the
-# lookup channel, near the hop lengths of the record path. Inclusive regions were seen to be ignored
-# by the placer, so these are fences, each as tall as its cells need at the region fill.
-proc region {name pattern x_low x_high y_middle} {
-  set block [ord::get_db_block]
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend members $inst
-      set master [$inst getMaster]
-      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-  }
-  if {[llength $members] == 0} {
-    error "floorplan: no instance matches $pattern for $name"
-  }
-  set half_height [snap_up [expr {0.5 * $area / $::region_fill / ($x_high - $x_low)}] 0.27]
-  set y_low [expr {$y_middle - $half_height}]
-  set y_high [expr {$y_middle + $half_height}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $::dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "region: %s holds %d cells (%.0f um2) in (%.1f %.1f) to (%.1f %.1f)" $name [llength $members] $area $x_low $y_low $x_high $y_high]
-}
-region stations $station_pattern [expr {$spine_west + $macro_halo}] [expr {$spine_east - $macro_halo}] $station_height
-region merge $merge_pattern [expr {$channel_west + $macro_halo}] [expr {$channel_east - $macro_halo}] $merge_height
-
 # Pins on the south edge in bus order from west to east: tob0, qin0, AXI, then clk, the resets and
 # axi_clk_out at the spine, the test ports, qin1 and tob1.
 proc bus {name width} {
@@ -188,6 +156,48 @@ foreach pin $spine_pins {
 set east_pitch [place_row $east_pins $east_start [expr {$width - $margin}]]
 puts [format "pins: %d west of the spine at %.3f um, %d at the spine, %d east at %.3f um" \
   [llength $west_pins] $west_pitch [llength $spine_pins] [llength $east_pins] $east_pitch]
+
+# Regions: the north stations sit in the spine above the directory, the merge register in the
+# lookup channel near the hop lengths of the record path, and each record stream's output register
+# in the band above its own pins. Inclusive regions were seen to be ignored by the placer, so these
+# are fences, each as tall as its cells need at the region fill.
+proc region {name pattern x_low x_high y_low y_high} {
+  set block [ord::get_db_block]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    error "floorplan: no instance matches $pattern for $name"
+  }
+  set height [snap_up [expr {$area / $::region_fill / ($x_high - $x_low)}] 0.54]
+  if {$y_low eq "centre"} {
+    set y_low [expr {$y_high - 0.5 * $height}]
+  }
+  set y_high [expr {$y_low + $height}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region: %s holds %d cells (%.0f um2) in (%.1f %.1f) to (%.1f %.1f)" $name [llength $members] $area $x_low $y_low $x_high $y_high]
+}
+proc pin_x {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+}
+region stations $station_pattern [expr {$spine_west + $macro_halo}] [expr {$spine_east - $macro_halo}] centre $station_height
+region merge $merge_pattern [expr {$channel_west + $macro_halo}] [expr {$channel_east - $macro_halo}] centre $merge_height
+foreach stream {0 1} {
+  region output$stream "^u_merge\\.tob${stream}_" [pin_x tob${stream}_valid] [pin_x tob${stream}_data\[207\]] $output_row {}
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -10,6 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -skip_io -density $place_density
 source flow/obb_top/scan_stitch.tcl
 
+# The constraints are read again on the stitched netlist: timing held over from before the stitch
+# gave the later steps slacks that a fresh session does not see.
+read_sdc $::env(SDC)
+
 # timing-driven placement and repair
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

@@ -24,6 +24,7 @@ set station_pattern {^u_station_n[ew]\.}
 set merge_pattern {^u_merge\.merge_}
 set station_height 420.0
 set merge_height 200.0
+set output_row 0.54
 set region_fill 0.35
 
 # scan chains of the top's own registers, after the 32 of the slices
