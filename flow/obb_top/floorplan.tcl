@@ -166,7 +166,7 @@ proc region {name pattern x_low x_high y_low y_high} {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
       lappend members $inst
       set master [$inst getMaster]
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]

@@ -32,4 +32,4 @@ set scan_first_chain 32
 set scan_chains 4
 
 # placement
-set place_density 0.65
+set place_density 0.9
