@@ -21,9 +21,9 @@ set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
 set spine [expr {round($spine_width / $column_grid) * $column_grid}]
 set band [expr {round($south_band / $placement_grid) * $placement_grid}]
-set north_y [snap_up [expr {$band + $slice_height + 0.5 * $slice_channel}] $placement_grid]
-if {$north_y - $band - $slice_height > $slice_channel} {
-  error "floorplan: the channel between the slices is wider than $slice_channel um"
+set north_y [snap_up [expr {$band + $slice_height + $slice_channel}] $placement_grid]
+if {$north_y - $band - $slice_height > $max_slice_channel} {
+  error "floorplan: the channel between the slices is wider than $max_slice_channel um"
 }
 set width [expr {2 * $slice_width + $spine}]
 set height [expr {$north_y + $slice_height}]
@@ -35,7 +35,7 @@ puts [format "outline: %.3f x %.3f um, slices %.2f x %.2f um, spine %.2f um, sou
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Slices: the pin edge is the slice's own west edge, so the west pair is mirrored to face the spine.
+# The slice's pins lie on its own west edge, so the west pair is mirrored to face the spine.
 set slice_places [dict create \
   u_slice_sw [list 0 $band MY] \
   u_slice_nw [list 0 $north_y MY] \
@@ -51,16 +51,17 @@ dict for {name place} $slice_places {
   puts [format "slice: %s at (%.3f, %.3f) %s" $name $x $y $orientation]
 }
 
-# Directory: stream 0's ways in the west column and stream 1's in the east, pin edges facing the
-# lookup channel. The upper way is flipped in y so that both ways' address pins meet near the middle.
+# Stream 0's two ways stand in the west column and stream 1's in the east, with their pin edges
+# facing the lookup channel. The upper way is flipped in y so that both ways' address pins meet near
+# the middle.
 set sram_master [$db findMaster fakeram7_2048x39]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
 set west_column [snap_up [expr {$spine_west + $directory_gap}] $column_grid]
 set east_column [expr {$width - $west_column - $sram_width}]
 
-# The SRAM pins are M4 stubs on a 0.048 um grid inside the macro; both ways are put where those
-# stubs meet the top's M4 tracks, which a flipped way reaches only with an offset.
+# The SRAM pins are M4 stubs on the 0.048 um grid of the macro. A flipped way meets the top's M4
+# tracks only with an offset, so the upper way is raised by that much.
 set m4_pitch 0.048
 set m4_offset 0.012
 set pin_box [[lindex [[$sram_master findMTerm {addr_in[0]}] getMPins] 0] getGeometry]
@@ -104,8 +105,7 @@ foreach x_range [list [list 0 [expr {$spine_west + $slice_halo}]] [list [expr {$
     [expr {round($x_high * $dbu)}] [expr {round($height * $dbu)}]
 }
 
-# Pins on the south edge in bus order from west to east: tob0, qin0, AXI, then clk, the resets and
-# axi_clk_out at the spine, the test ports, qin1 and tob1.
+# south edge pins in bus order from west to east, with the clock and resets at the spine
 proc bus {name width} {
   set bits {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -157,10 +157,9 @@ set east_pitch [place_row $east_pins $east_start [expr {$width - $margin}]]
 puts [format "pins: %d west of the spine at %.3f um, %d at the spine, %d east at %.3f um" \
   [llength $west_pins] $west_pitch [llength $spine_pins] [llength $east_pins] $east_pitch]
 
-# Regions: the north stations sit in the spine above the directory, the merge register in the
-# lookup channel near the hop lengths of the record path, and each record stream's output register
-# in the band above its own pins. Inclusive regions were seen to be ignored by the placer, so these
-# are fences, each as tall as its cells need at the region fill.
+# The north stations, the merge register and the output registers are fenced where the record path
+# needs them, each fence as tall as its cells need at the region fill. The placer was seen to ignore
+# inclusive regions.
 proc region {name pattern x_low x_high y_low y_high} {
   set block [ord::get_db_block]
   set members {}

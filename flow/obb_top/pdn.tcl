@@ -13,8 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Top cells in the spine and south band: rails on M1 and M2, straps on M5 and M6 as in the slice.
-# M7 to M9 run over the whole die.
+# core grid, with M7 to M9 over the whole die
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,16 +26,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cut pitches above M6: the default via arrays break the cut spacing of V6 (45 nm) and V8.
+# The default via arrays above M6 break the cut spacing of V6 (45 nm) and V8, so the pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: their M6 straps are the supply pins, joined by the M7 straps above
+# slice supply pins, the M6 straps, joined by the M7 straps
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells obb_slice
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
-# directory SRAMs: supply bars on M4, reached by M5 straps over each macro
+# directory SRAMs, M4 supply bars reached by M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

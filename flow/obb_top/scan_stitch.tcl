@@ -1,7 +1,7 @@
-# Chains by location: the scan flops are cut into equal strips from west to east, and each strip is
-# walked north along its west half and back south along its east half, so every chain starts and
-# ends near the scan pins on the south edge. Each half goes row band by row band, turning at the
-# end of each, to keep the hops short across the wide south band.
+# The scan flops are chained by location. They are cut into equal strips from west to east, and
+# each strip is walked north along its west half and back south along its east half, so every chain
+# starts and ends near the scan pins on the south edge. Each half turns at the end of every row band
+# to keep the hops short across the wide south band.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set band_height [expr {round(5.4 * $dbu)}]

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped registers swapped to scan flops"
 
-# Inferred clock gates had their test enable tied low in synthesis; scan_en holds them open in
+# Inferred clock gates had their test enable tied low in synthesis, and scan_en holds them open in
 # shift. The divider's gate already takes scan_en from the RTL.
 set gates 0
 foreach inst [$block getInsts] {
@@ -66,7 +66,7 @@ puts "scan: $gates clock gates take scan_en"
 remove_idle_ties
 
 # The reset synchronizers keep their asynchronous flops, which have no scan twin, and stay off the
-# chains; test_mode bypasses them in shift.
+# chains. test_mode bypasses them in shift.
 set unscanned {}
 foreach inst [$block getInsts] {
   if {![string match DFF* [[$inst getMaster] getName]]} continue

@@ -1,7 +1,8 @@
 # floorplan targets
 set spine_width 80.0
 set south_band 40.0
-set slice_channel 12.0
+set slice_channel 6.0
+set max_slice_channel 12.0
 set directory_gap 4.3
 set directory_bottom 40.0
 set macro_halo 1.08
@@ -14,8 +15,9 @@ set clock_layers M4-M7
 set top_routing_layer M7
 set pin_layer M5
 
-# Slice origins and directory rows sit on this grid so that the slices' M4 pins and rows and the
-# SRAMs' pins fall on the top's tracks (lcm of the 0.27 um row, 0.048 um M4 pitch and 0.054 um site).
+# Slice rows sit on a 2.16 um grid, the least multiple of the 0.27 um row and the 0.048 um M4 pitch,
+# so that the slices' rows and M4 pins fall on the top's rows and tracks. Columns sit on 0.432 um,
+# the least multiple of the site and the M3 and M5 pitches.
 set placement_grid 2.16
 set column_grid 0.432
 
