@@ -3,7 +3,7 @@ set spine_width 80.0
 set south_band 40.0
 set slice_channel 6.0
 set max_slice_channel 12.0
-set directory_gap 4.3
+set directory_gap 2.0
 set directory_bottom 40.0
 set macro_halo 1.08
 set slice_halo 0.54
