@@ -19,6 +19,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Legalization moves some repeaters of the long spine nets apart, and a second repair clears the
+# slews that this leaves.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement
 
 # timing at the slow corner with derates and uncertainty, ideal clocks
