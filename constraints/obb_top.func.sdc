@@ -59,3 +59,8 @@ set_input_delay {*}$core -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The chains shift only with scan_en high, which the shift mode times at 5 ns. Here scan_en is held
+# low, so scan_in reaches only deselected scan inputs and scan_out repeats a register that nothing
+# outside samples in this mode; their hold checks stay.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

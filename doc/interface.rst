@@ -145,7 +145,7 @@ Latency, from the ``clk`` edge that accepts a quote to the edge that raises
 ============================== ===========
 slice                          cycles
 ============================== ===========
-``u_slice_sw``, ``u_slice_se`` 12
+``u_slice_sw``, ``u_slice_se`` 13
 ``u_slice_nw``, ``u_slice_ne`` 14
 ============================== ===========
 
@@ -352,7 +352,10 @@ While the core is in reset, as seen by the AXI slave one or two ``axi_clk``
 cycles after ``rst_n`` falls, the AXI slave accepts nothing; ``STATUS[4]``
 shows it. An access accepted before that completes with its response: a read
 normally, a command that waits for the core with ``SLVERR`` and no effect.
-While ``aresetn`` is low, every AXI ready and valid output is low.
+From the first ``axi_clk`` edge after ``aresetn`` falls until release, every
+AXI ready and valid output is low. The master shares ``aresetn``, so the AXI
+outputs are registers with no asynchronous gate, and the slave's own
+registers accept nothing at that first edge.
 
 First access after a reset: a quote is accepted when ``qin*_ready`` rises,
 after the sweep (``STATUS[0]`` falls). An AXI access is accepted from the

@@ -290,17 +290,20 @@ issue, SRAM read (engine E0), worst slot           9       8
 ladder register (E1)                               10      9
 select register (E2)                               11      10
 SRAM write, slice output register (E3)             12      11
-spine station                                      13
-merge register                                     14      12
-output port register, ``tob*_valid`` high          15      13
-latency in cycles (last edge minus 1)              14      12
+spine station (record station on a south slice)    13      12
+merge register                                     14      13
+output port register, ``tob*_valid`` high          15      14
+latency in cycles (last edge minus 1)              14      13
 ================================================== ======= =======
 
 An entry is written into its group queue at the edge after the slice input
 register and issues at the first of its group's issue edges after that, which
 is edge 8 or edge 9 on a north slice. The table takes the later, so without
-other traffic the latency is 13 or 14 cycles on a north slice and 11 or 12 on
-a south slice, and 14 and 12 are the worst cases (derived). The bound of this
+other traffic the latency is 13 or 14 cycles on a north slice and 12 or 13 on
+a south slice, and 14 and 13 are the worst cases (derived). A south slice's
+records pass a record station in the spine beside the slice, because the
+first placement showed the path from its record pins to the merge register
+230 ps too long for one cycle with the merge's selection behind it. The bound of this
 specification is 14 cycles, so a north slice meets it with no cycle to spare.
 An issue straight from the slice input register would save one cycle, at the
 cost of a longer path from the input register to the SRAM address.

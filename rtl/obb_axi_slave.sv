@@ -74,12 +74,14 @@ module obb_axi_slave (
   logic w_accept;
   logic ar_accept;
 
-  assign accept_gate = axi_rst_n & ~core_rst_axi;
+  // The master shares aresetn, so the outputs carry no asynchronous gate: the registers behind them
+  // are cleared at the first axi_clk edge of the reset, which also wins over any acceptance there.
+  assign accept_gate = ~core_rst_axi;
   assign s_axi_awready = awready & accept_gate;
   assign s_axi_wready = wready & accept_gate;
   assign s_axi_arready = arready & accept_gate;
-  assign s_axi_bvalid = bvalid & axi_rst_n;
-  assign s_axi_rvalid = rvalid & axi_rst_n;
+  assign s_axi_bvalid = bvalid;
+  assign s_axi_rvalid = rvalid;
 
   assign aw_accept = s_axi_awvalid & s_axi_awready;
   assign w_accept = s_axi_wvalid & s_axi_wready;

@@ -1,27 +1,29 @@
-module obb_ingress (
+module obb_ingress #(
+  parameter int WIDTH = 208
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n_sync,
   input  logic         open_next,
   input  logic         qin0_valid,
-  input  logic [207:0] qin0_data,
+  input  logic [WIDTH-1:0] qin0_data,
   input  logic         qin1_valid,
-  input  logic [207:0] qin1_data,
+  input  logic [WIDTH-1:0] qin1_data,
   output logic         qin_ready,
   output logic         accept,
   input  logic         pop,
   output logic         head_valid,
   output logic [1:0]   head_quote_valid,
-  output logic [207:0] head_data0,
-  output logic [207:0] head_data1,
+  output logic [WIDTH-1:0] head_data0,
+  output logic [WIDTH-1:0] head_data1,
   output logic [1:0]   occupancy
 );
 
   logic         ready_q;
   logic         tail_valid;
   logic [1:0]   tail_quote_valid;
-  logic [207:0] tail_data0;
-  logic [207:0] tail_data1;
+  logic [WIDTH-1:0] tail_data0;
+  logic [WIDTH-1:0] tail_data1;
   logic         head_load_input;
   logic         head_load_tail;
   logic         tail_load_input;

@@ -3,6 +3,7 @@ module obb_lookup (
   input  logic         rst_n,
   input  logic         lookup_enable,
   input  logic [207:0] lookup_data,
+  input  logic [1:0][31:0] lookup_first_round,
   input  logic [1:0]   write_enable,
   input  logic [10:0]  write_index,
   input  logic [38:0]  write_word,
@@ -23,13 +24,13 @@ module obb_lookup (
   logic [31:0] mix0;
   logic [31:0] mix1;
 
-  obb_mix #(.WAY(0)) u_mix0 (
-    .id(lookup_data[31:0]),
+  obb_mix #(.WAY(0), .FIRST(1), .COUNT(2)) u_mix0 (
+    .id(lookup_first_round[0]),
     .mix(mix0)
   );
 
-  obb_mix #(.WAY(1)) u_mix1 (
-    .id(lookup_data[31:0]),
+  obb_mix #(.WAY(1), .FIRST(1), .COUNT(2)) u_mix1 (
+    .id(lookup_first_round[1]),
     .mix(mix1)
   );
 

@@ -1,5 +1,7 @@
 module obb_mix #(
-  parameter int WAY = 0
+  parameter int WAY = 0,
+  parameter int FIRST = 0,
+  parameter int COUNT = 3
 ) (
   input  logic [31:0] id,
   output logic [31:0] mix
@@ -42,11 +44,17 @@ module obb_mix #(
     mix_round = substituted ^ {substituted[31-ROTATE_A:0], substituted[31:32-ROTATE_A]} ^ {substituted[31-ROTATE_B:0], substituted[31:32-ROTATE_B]};
   endfunction
 
-  logic [31:0] round0;
-  logic [31:0] round1;
+  localparam logic [2:0][31:0] KEYS = {KEY2, KEY1, KEY0};
 
-  assign round0 = mix_round(id, KEY0);
-  assign round1 = mix_round(round0, KEY1);
-  assign mix = mix_round(round1, KEY2);
+  // rounds FIRST to FIRST + COUNT - 1, so the hash can be split across pipeline stages
+  logic [COUNT:0][31:0] value;
+
+  assign value[0] = id;
+
+  for (genvar round = 0; round < COUNT; round++) begin : g_round
+    assign value[round + 1] = mix_round(value[round], KEYS[FIRST + round]);
+  end
+
+  assign mix = value[COUNT];
 
 endmodule

@@ -181,22 +181,41 @@ module obb_top (
   logic [207:0] head_data1;
   logic [1:0]   ingress_occupancy;
 
-  obb_ingress u_ingress (
+  // The first round of both ways' hash is formed from the ports and kept with the quote, since all
+  // three rounds do not fit in front of the directory address with the wire up the spine.
+  logic [1:0][1:0][31:0] first_round;
+  logic [1:0][1:0][31:0] head_first_round;
+
+  for (genvar way = 0; way < 2; way++) begin : g_first_round
+    obb_mix #(.WAY(way), .FIRST(0), .COUNT(1)) u_stream0 (
+      .id(qin0_data[31:0]),
+      .mix(first_round[0][way])
+    );
+
+    obb_mix #(.WAY(way), .FIRST(0), .COUNT(1)) u_stream1 (
+      .id(qin1_data[31:0]),
+      .mix(first_round[1][way])
+    );
+  end
+
+  obb_ingress #(
+    .WIDTH(272)
+  ) u_ingress (
     .clk(clk),
     .rst_n(core_rst_n_q),
     .core_rst_n_sync(core_rst_n_sync),
     .open_next(open_next),
     .qin0_valid(qin0_valid),
-    .qin0_data(qin0_data),
+    .qin0_data({first_round[0], qin0_data}),
     .qin1_valid(qin1_valid),
-    .qin1_data(qin1_data),
+    .qin1_data({first_round[1], qin1_data}),
     .qin_ready(qin_ready),
     .accept(accept),
     .pop(advance),
     .head_valid(head_valid),
     .head_quote_valid(head_quote_valid),
-    .head_data0(head_data0),
-    .head_data1(head_data1),
+    .head_data0({head_first_round[0], head_data0}),
+    .head_data1({head_first_round[1], head_data1}),
     .occupancy(ingress_occupancy)
   );
 
@@ -285,6 +304,7 @@ module obb_top (
     .rst_n(core_rst_n_q),
     .lookup_enable(advance & head_quote_valid[0]),
     .lookup_data(head_data0),
+    .lookup_first_round(head_first_round[0]),
     .write_enable(write_enable),
     .write_index(write_index),
     .write_word(write_word),
@@ -306,6 +326,7 @@ module obb_top (
     .rst_n(core_rst_n_q),
     .lookup_enable(advance & head_quote_valid[1]),
     .lookup_data(head_data1),
+    .lookup_first_round(head_first_round[1]),
     .write_enable(write_enable),
     .write_index(write_index),
     .write_word(write_word),
@@ -400,6 +421,25 @@ module obb_top (
   // south slices
   logic [3:0][7:0] slice_scan_out;
 
+  // A south slice's record pins lie up to 190 um from the merge register, too far for the merge's
+  // own logic in the same cycle, so its records are registered in the spine beside the slice first.
+  logic [1:0]        south_out_valid;
+  logic [1:0]        south_out_marker;
+  logic [1:0][207:0] south_out_data;
+
+  for (genvar s = 0; s < 2; s++) begin : g_south_station
+    obb_record_station u_record_station (
+      .clk(clk),
+      .rst_n(core_rst_n_q),
+      .slice_out_valid(south_out_valid[s]),
+      .slice_out_marker(south_out_marker[s]),
+      .slice_out_data(south_out_data[s]),
+      .top_out_valid(record_valid[s]),
+      .top_out_marker(record_marker[s]),
+      .top_out_data(record_data[s])
+    );
+  end
+
   obb_slice u_slice_sw (
     .clk(clk),
     .rst_n(core_rst_n_q),
@@ -409,9 +449,9 @@ module obb_top (
     .in_row(lane_row[0]),
     .in_data(lane_data[0]),
     .in_credit(in_credit[0]),
-    .out_valid(record_valid[0]),
-    .out_marker(record_marker[0]),
-    .out_data(record_data[0]),
+    .out_valid(south_out_valid[0]),
+    .out_marker(south_out_marker[0]),
+    .out_data(south_out_data[0]),
     .out_hold(out_hold[0]),
     .clear(slice_clear),
     .clear_busy(clear_busy[0]),
@@ -429,9 +469,9 @@ module obb_top (
     .in_row(lane_row[1]),
     .in_data(lane_data[1]),
     .in_credit(in_credit[1]),
-    .out_valid(record_valid[1]),
-    .out_marker(record_marker[1]),
-    .out_data(record_data[1]),
+    .out_valid(south_out_valid[1]),
+    .out_marker(south_out_marker[1]),
+    .out_data(south_out_data[1]),
     .out_hold(out_hold[1]),
     .clear(slice_clear),
     .clear_busy(clear_busy[1]),

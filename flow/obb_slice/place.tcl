@@ -13,6 +13,11 @@ global_placement -timing_driven -routability_driven -density 0.65
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
+
+# setup repair on the placed wires, before the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
 check_placement
 
 # timing at the slow corner, ideal clocks

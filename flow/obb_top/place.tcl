@@ -25,6 +25,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on the placed wires, before the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+detailed_placement
 check_placement
 
 # timing at the slow corner with derates and uncertainty, ideal clocks

@@ -1,0 +1,29 @@
+module obb_record_station (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         slice_out_valid,
+  input  logic         slice_out_marker,
+  input  logic [207:0] slice_out_data,
+  output logic         top_out_valid,
+  output logic         top_out_marker,
+  output logic [207:0] top_out_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_out_valid <= 1'b0;
+      top_out_marker <= 1'b0;
+    end
+    else begin
+      top_out_valid <= slice_out_valid;
+      top_out_marker <= slice_out_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_out_valid) begin
+      top_out_data <= slice_out_data;
+    end
+  end
+
+endmodule
