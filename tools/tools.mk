@@ -12,3 +12,6 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # layout: a stage script runs in a fresh session and exits
 LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit
+
+# four-state simulation: sources, --top and plusargs follow
+SIM_FOUR_STATE = $(SIM_TOOL) sim
