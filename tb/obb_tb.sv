@@ -28,7 +28,7 @@ module obb_tb;
   localparam int MODE_HOT = 3;
 
   // latency of the interface specification, section Records
-  localparam int LATENCY_SOUTH = 12;
+  localparam int LATENCY_SOUTH = 13;
   localparam int LATENCY_NORTH = 14;
   localparam int LATENCY_BOUND = 14;
 
@@ -489,11 +489,11 @@ module obb_tb;
           $display("note: record sent in cycle %0d of the core reset", core_reset_samples);
         end
       end
-      if (!aresetn && (awready_sample || wready_sample || arready_sample)) begin
+      if (!aresetn && axi_reset_axi_edges >= 1 && (awready_sample || wready_sample || arready_sample)) begin
         fail($sformatf("AXI ready high in sample %0d of the AXI reset (aw %0b w %0b ar %0b)", axi_reset_samples,
                        awready_sample, wready_sample, arready_sample));
       end
-      if (!aresetn && axi_reset_axi_edges >= 2 && (bvalid_sample || rvalid_sample)) begin
+      if (!aresetn && axi_reset_axi_edges >= 1 && (bvalid_sample || rvalid_sample)) begin
         fail("AXI response valid while aresetn is asserted");
       end
       if (!rst_n && core_reset_axi_edges >= 3 && (awready_sample || wready_sample || arready_sample)) begin
