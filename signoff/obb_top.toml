@@ -1,0 +1,58 @@
+include = "signoff/obb_top.limits.toml"
+design = "designs/obb_top.json"
+patience = 4
+
+[files]
+synth = "build/obb_top/synth/obb_top.v"
+def = "build/obb_top/4_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/obb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/obb_top.shift.sdc"]
+
+[[macro]]
+name = "obb_slice"
+lef = "build/obb_slice/views/obb_slice.lef"
+gds = "build/obb_slice/6_final.gds"
+lib = { slow = "build/obb_slice/views/obb_slice_ss.lib", typical = "build/obb_slice/views/obb_slice_tt.lib", fast = "build/obb_slice/views/obb_slice_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+# scan ports carry no functional data; the shift mode times them at the locked 2 ns
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls the resets directly"
