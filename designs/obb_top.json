@@ -68,7 +68,8 @@
  "model": "model/obb_model_pkg.sv",
  "macros": [
   "fakeram7_2048x39",
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "obb_slice"
  ],
  "platform": "asap7",
  "flow": {

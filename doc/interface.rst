@@ -358,10 +358,11 @@ outputs are registers with no asynchronous gate, and the slave's own
 registers accept nothing at that first edge.
 
 First access after a reset: a quote is accepted when ``qin*_ready`` rises,
-after the sweep (``STATUS[0]`` falls). An AXI access is accepted from the
-second ``axi_clk`` edge after release (after a joint reset, the second edge
-after the joint reset's own synchronizer releases); a command then waits for
-the sweep.
+after the sweep (``STATUS[0]`` falls). The AXI reset synchronizer releases at
+the second ``axi_clk`` edge after ``aresetn`` rises, the readies rise at the
+third, and an AXI access is accepted from the fourth edge on. After a joint
+reset these edges count from the release of the joint reset's own
+synchronizer. A command accepted then waits for the sweep.
 
 Slice ports (``obb_slice``)
 ---------------------------

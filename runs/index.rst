@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 24 ps of setup uncertainty. Before the
+clock tree the clocks are ideal and the wires are estimated from placement,
+so these figures are not sign-off figures. Area is the standard-cell area
+reported by the stage, without macros.
+
+======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
+run     level  stage reached  WNS (ps)     TNS (ns)   hold     overflow  DRC   cells, area     record
+======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
+r01     slice  synthesis      see record   see record n/a      n/a       n/a   29,469 (L=10)  `r01 <r01-first-synthesis.rst>`_
+r01     slice  synthesis      see record   see record n/a      n/a       n/a   33,582 (L=12)  `r01 <r01-first-synthesis.rst>`_
+r01     top    synthesis      see record   see record n/a      n/a       n/a   98,607         `r01 <r01-first-synthesis.rst>`_
+r02     slice  placement      +25.7        0.0        +13.0    n/a       n/a   5,172 um2      `r02 <r02-slice-placement.rst>`_
+r03     slice  placement      +49.5        0.0        +13.1    n/a       n/a   5,210 um2      `r02 <r02-slice-placement.rst>`_
+r04     top    placement      -562.9       -101.5     +0.5     n/a       n/a   77,101         `r04 <r04-top-placement.rst>`_
+r05     top    placement      +24.6        0.0        +0.8     n/a       n/a   58,918         `r04 <r04-top-placement.rst>`_
+======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
+
+Overflow and DRC counts start with global and detailed routing, which no run
+has reached yet at either level.
