@@ -32,6 +32,7 @@
    "rtl/obb_lookup.sv",
    "rtl/obb_merge.sv",
    "rtl/obb_mix.sv",
+   "rtl/obb_record_station.sv",
    "rtl/obb_reset_sync.sv",
    "rtl/obb_spine_station.sv",
    "rtl/obb_sram_2048x39.sv",

@@ -11,6 +11,7 @@
   "rtl/obb_lookup.sv",
   "rtl/obb_merge.sv",
   "rtl/obb_mix.sv",
+  "rtl/obb_record_station.sv",
   "rtl/obb_reset_sync.sv",
   "rtl/obb_side_engine.sv",
   "rtl/obb_slice.sv",
