@@ -1,0 +1,76 @@
+set macro_masters {fakeram_256x128}
+source flow/obb_slice/settings.tcl
+
+# setup at SS, hold at SS and FF, as in the clock tree stage
+define_corners ss ff
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner ss $file
+  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/common.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+
+set ::clock_tree_built 1
+load_design obb_slice $::env(IN) $::env(SDC)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+set report_dir $::env(REPORTS)
+file mkdir $report_dir
+
+# global route, which fails on any overflow
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# repair on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/groute_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/groute_hold.rpt
+
+# Detailed routing takes most of the run, so a layout that misses by more than the extraction
+# usually gives back stops here.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < -20 || $hold_slack < -5} {
+  error [format "route: timing at global route too far off (setup %.1f, hold %.1f)" $setup_slack $hold_slack]
+}
+
+# Detailed routing stops after 40 minutes rather than iterating on a layout that does not converge.
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+  -droute_time_limit 2400 -verbose 1
+set violations 0
+set channel [open $report_dir/route_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*violation type} $line]} {
+    incr violations
+  }
+}
+close $channel
+puts "route: $violations violations after detailed routing"
+
+# the database and its DEF before extraction, which drops the router's patches
+write_stage $::env(OUT)
+write_def $::env(DEF)
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $report_dir/[file rootname [file tail $::env(OUT)]].spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $report_dir/[file rootname [file tail $::env(OUT)]].spef
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/route_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/route_hold.rpt
