@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package obb_model_pkg;
 
   localparam int LEVELS = 12;
@@ -548,7 +550,7 @@ package obb_model_pkg;
       int count;
       count = 0;
       for (int i = 0; i < series_count; i++) begin
-        foreach (expected[i][j]) begin
+        for (int j = 0; j < expected[i].size(); j++) begin
           if (expected[i][j].slice == slice && expected[i][j].row[8] == group && expected[i][j].accept_cycle < cycle) begin
             count++;
           end

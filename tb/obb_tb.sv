@@ -462,7 +462,8 @@ module obb_tb;
     end else begin
       axi_reset_samples = 0;
     end
-    if (!rst_n && core_reset_samples >= 2) begin
+    // from a random start, judge nothing before both resets have seen clock edges
+    if (!rst_n && !aresetn && core_reset_samples >= 4 && axi_reset_axi_edges >= 2) begin
       checks_on = 1'b1;
     end
 
@@ -1467,11 +1468,25 @@ module obb_tb;
     check_counters();
   endtask
 
-  task automatic test_directory_fill();
-    bit [31:0] ids [$];
-    bit [31:0] base;
+  // places a set in the model alone and forgets it again; returns the stash entries it took
+  function automatic longint stash_need(bit [31:0] ids [$]);
+    longint used;
+    model.stash_used = 0;
+    for (int i = 0; i < ids.size(); i++) begin
+      if (!model.plan_place(ids[i], 2'(i % 4), 9'(i / 4), 1'b0)) begin
+        model.stash_used = 99;
+      end
+    end
+    used = model.stash_used;
+    model.clear_directory();
+    model.stash_used = 0;
+    model.max_moves_seen = 0;
+    return used;
+  endfunction
+
+  function automatic void random_set(ref bit [31:0] ids [$]);
     bit seen [bit [31:0]];
-    start_run(16);
+    ids.delete();
     while (ids.size() < WAY_ENTRIES) begin
       bit [31:0] id;
       id = model.random32();
@@ -1480,17 +1495,41 @@ module obb_tb;
         ids.push_back(id);
       end
     end
-    fill_directory(ids);
+  endfunction
 
-    pulse_reset(1'b1, 1'b0, 8);
-    wait_ready(6000);
+  // blocks of 256 consecutive IDs, all with the same id[10:8]
+  function automatic void block_set(ref bit [31:0] ids [$]);
+    bit [31:0] base;
     ids.delete();
-    for (int block = 0; block < 8; block++) begin
-      base = {model.random32() & 32'hFFFF_F800} | 32'h0000_0500;
+    for (int block = 0; block < WAY_ENTRIES / 256; block++) begin
+      base = (model.random32() & 32'hFFFF_F800) | 32'h0000_0500;
       for (int k = 0; k < 256; k++) begin
         ids.push_back(base + 32'(k));
       end
     end
+  endfunction
+
+  // the first of a few sets that needs the stash, so that the stash is filled through AXI too
+  task automatic test_directory_fill();
+    bit [31:0] ids [$];
+    longint need;
+    start_run(16);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      random_set(ids);
+      need = stash_need(ids);
+      if (need > 0) break;
+    end
+    if (need == 99) fail("a random set found no place");
+    fill_directory(ids);
+
+    pulse_reset(1'b1, 1'b0, 8);
+    wait_ready(6000);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      block_set(ids);
+      need = stash_need(ids);
+      if (need > 0) break;
+    end
+    if (need == 99) fail("a block set found no place");
     fill_directory(ids);
     end_run();
   endtask
@@ -1614,6 +1653,22 @@ module obb_tb;
       if (!model.plan_place(id, slice, row, 1'b1)) fail("no place");
       run_plan(1'b1);
       add_active(id, slice, row);
+      cycles(30);
+      focus_percent = 0;
+    end
+
+    // a commit that writes no entry and only clears a live series' row, in order with its quotes
+    for (int n = 0; n < 3; n++) begin
+      bit [1:0] slice;
+      id = active[model.random_below(active.size())];
+      void'(model.lookup(id, slice, row));
+      focus_series = id;
+      focus_percent = 40;
+      cycles(20);
+      write_ok(DIR_ENTRY, {20'h0, row, slice, 1'b1});
+      posted_known = 1'b0;
+      wait_write(post_write(DIR_COMMIT, {22'h0, 1'b0, 1'b1, 1'b0, 3'h0, 2'b00, PLACE_NONE}, 4'hF, 0), resp);
+      if (resp != OKAY) fail("row clear answered an error");
       cycles(30);
       focus_percent = 0;
     end
@@ -1779,6 +1834,13 @@ module obb_tb;
     subscribe(4, 1'b0);
     cycles(300);
 
+    // the sweep shows in STATUS once the AXI slave accepts again
+    core_reset_pulse();
+    read_expect(STATUS, 32'h11, 32'h01);
+    wait_ready(6000);
+    subscribe(4, 1'b0);
+    cycles(200);
+
     // a book clear written at once after the reset
     core_reset_pulse();
     write_ok(BOOK_CLEAR, 32'h1);
@@ -1913,6 +1975,39 @@ module obb_tb;
       add_active(id, slice, row);
       $display("command cut %0d cycles after acceptance: %s", offset,
                misses_after == misses_before ? "done" : "dropped");
+    end
+
+    // a command still waiting behind a book clear is dropped by the AXI reset
+    begin
+      bit [31:0] id;
+      bit [8:0] row;
+      bit [31:0] misses_before;
+      bit [31:0] misses_after;
+      int clear_serial;
+      id = new_series();
+      row = free_row(2'd2, 0);
+      write_ok(DIR_ID, id);
+      write_ok(DIR_ENTRY, {20'h0, row, 2'd2, 1'b1});
+      clear_pending = 1'b1;
+      clear_serial = post_write(BOOK_CLEAR, 32'h1, 4'hF, 0);
+      wait_write(clear_serial, resp);
+      serial = post_write(DIR_COMMIT, 32'h0, 4'hF, 0);
+      wait_taken(serial);
+      pending_commits.delete();
+      cycles(10);
+      pulse_reset(1'b0, 1'b1, 8);
+      cycles(8);
+      wait_status(STATUS_CLEAR, 1'b0, 2000);
+      clear_pending = 1'b0;
+      mode = MODE_IDLE;
+      cycles(30);
+      read_ok(MISSES0, misses_before);
+      push_one(0, side_quote(id, 0, 1, 0, 1));
+      wait_directed(200);
+      cycles(30);
+      read_ok(MISSES0, misses_after);
+      if (misses_after != misses_before + 1) fail("a command waiting at the AXI reset acted");
+      mode = MODE_RANDOM;
     end
     cycles(200);
     end_run();
