@@ -129,7 +129,6 @@ module obb_tb;
   int errors = 0;
   bit checks_on = 1'b0;
   bit records_on = 1'b0;
-  bit core_reset_seen = 1'b0;
   bit axi_reset_seen = 1'b0;
   int core_reset_samples = 0;
   int axi_reset_samples = 0;
@@ -231,11 +230,8 @@ module obb_tb;
   bit [1:0] write_resp [int];
   bit [33:0] read_result [int];
   bit [31:0] shadow_id = 0;
-  bit [31:0] shadow_entry = 0;
   realtime axi_drive_time = -1.0;
   int axi_edges = 0;
-  int b_count = 0;
-  int r_count = 0;
   int commit_order = 0;
   int read_accept_edge = 0;
 
@@ -305,7 +301,7 @@ module obb_tb;
     quote.bid_size = size[BID];
     quote.ask_price = price[ASK];
     quote.ask_size = size[ASK];
-    quote.timestamp = {model.random32(), model.random32()};
+    quote.timestamp = 48'({model.random32(), model.random32()});
     if (null_percent > 0 && model.random_below(100) < null_percent) begin
       quote.bid_price = 0;
       quote.ask_price = 0;
@@ -321,7 +317,7 @@ module obb_tb;
     quote.bid_size = bid_size;
     quote.ask_price = ask_price;
     quote.ask_size = ask_size;
-    quote.timestamp = {model.random32(), model.random32()};
+    quote.timestamp = 48'({model.random32(), model.random32()});
     return quote;
   endfunction
 
@@ -549,7 +545,6 @@ module obb_tb;
           row_used[slice][row] = 1'b0;
         end
       end
-      core_reset_seen = 1'b1;
     end
 
     // records already on their way out may still leave in the first cycles of the reset
@@ -656,7 +651,6 @@ module obb_tb;
     if (trace_id != 0 && entry.is_clear) begin
       $display("trace %0d: book clear answered %0d", cycle, bresp_sample);
     end
-    b_count++;
     if (entry.is_commit) begin
       if (pending_commits.size() > 0) begin
         void'(pending_commits.pop_front());
@@ -678,7 +672,6 @@ module obb_tb;
     end
     entry = read_log.pop_front();
     read_result[entry.serial] = {rresp_sample, rdata_sample};
-    r_count++;
   endfunction
 
   always @(posedge axi_clk_out) begin
@@ -767,11 +760,6 @@ module obb_tb;
           if (request.addr[11:2] == DIR_ID[11:2]) begin
             for (int b = 0; b < 4; b++) begin
               if (request.strb[b]) shadow_id[8*b +: 8] = request.data[8*b +: 8];
-            end
-          end
-          if (request.addr[11:2] == DIR_ENTRY[11:2]) begin
-            for (int b = 0; b < 4; b++) begin
-              if (request.strb[b]) shadow_entry[8*b +: 8] = request.data[8*b +: 8];
             end
           end
         end
