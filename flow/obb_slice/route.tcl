@@ -41,8 +41,8 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 
 # Detailed routing takes most of the run, so a layout that misses by more than the extraction
 # usually gives back stops here.
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
 if {$setup_slack < -20 || $hold_slack < -5} {
   error [format "route: timing at global route too far off (setup %.1f, hold %.1f)" $setup_slack $hold_slack]
 }
