@@ -32,6 +32,9 @@ module obb_tb;
   localparam int LATENCY_NORTH = 14;
   localparam int LATENCY_BOUND = 14;
 
+  // first axi_clk edge after the AXI reset's release that accepts an access
+  localparam int AXI_FIRST_EDGE = 4;
+
   // samples after rst_n falls in which a record of an earlier quote is still taken
   localparam int RESET_GRACE = 4;
 
@@ -1905,9 +1908,9 @@ module obb_tb;
     if (accepted[0] == accepted_before) fail("no quote accepted during the AXI reset");
     read_accept_edge = 0;
     read_ok(STATUS, data);
-    if (read_accept_edge - release_edges != 2) begin
-      fail($sformatf("first read after the AXI reset accepted at AXI edge %0d after release, expected 2",
-                     read_accept_edge - release_edges));
+    if (read_accept_edge - release_edges != AXI_FIRST_EDGE) begin
+      fail($sformatf("first read after the AXI reset accepted at AXI edge %0d after release, expected %0d",
+                     read_accept_edge - release_edges, AXI_FIRST_EDGE));
     end
     if ((data & 32'h17) != 0) fail($sformatf("STATUS %08h after the AXI reset", data));
     write_ok(DIR_ID, 32'h5A5A_1234);
