@@ -2026,6 +2026,28 @@ module obb_tb;
     subscribe(4, 1'b0);
     cycles(300);
 
+    // the joint reset in each cycle of a command's passage; the sweep leaves no trace of it
+    mode = MODE_IDLE;
+    for (int offset = 0; offset < 6; offset++) begin
+      bit [31:0] probe;
+      probe = new_series();
+      write_ok(DIR_ID, probe);
+      write_ok(DIR_ENTRY, {20'h0, 9'd11, 2'd1, 1'b1});
+      serial = post_write(DIR_COMMIT, 32'h0, 4'hF, 0);
+      wait_taken(serial);
+      cycles(offset);
+      pulse_reset(1'b1, 1'b1, 8);
+      wait_ready(6000);
+      push_one(0, side_quote(probe, 400, 1, 0, 0));
+      wait_directed(200);
+      cycles(20);
+      if (model.misses[0] != 1) fail($sformatf("series committed before the joint reset hit after it (offset %0d)",
+                                               offset));
+    end
+    subscribe(4, 1'b0);
+    mode = MODE_RANDOM;
+    cycles(200);
+
     // a long joint reset keeps axi_clk_out running
     edges_before = axi_edges;
     pulse_reset(1'b1, 1'b1, 100);
@@ -2045,7 +2067,7 @@ module obb_tb;
     start_run(16);
     subscribe(2 + model.random_below(8), 1'b0);
     mode = MODE_RANDOM;
-    steps = 24;
+    steps = 60;
     for (int step = 0; step < steps; step++) begin
       int action;
       bit [31:0] id;
