@@ -143,7 +143,7 @@ package obb_model_pkg;
       return mixed[10:0];
     endfunction
 
-    // check values of the interface specification, section Directory
+    // published check values of mix_0 and mix_1
     function string check_mix();
       bit [31:0] ids [4] = '{32'h00000000, 32'h00000001, 32'h12345678, 32'hFFFFFFFF};
       bit [31:0] way0 [4] = '{32'h355F6021, 32'h39EE47C5, 32'h001E4E4A, 32'hC1C02381};
@@ -468,6 +468,10 @@ package obb_model_pkg;
     // scoreboard
     function int index_of(bit [31:0] id);
       if (!series_index.exists(id)) begin
+        if (series_count >= MAX_SERIES) begin
+          $display("BENCH FAIL the model tracks more than %0d series", MAX_SERIES);
+          $fatal(1, "model series table full");
+        end
         series_index[id] = series_count;
         series_count++;
       end
@@ -603,7 +607,7 @@ package obb_model_pkg;
       return commit;
     endfunction
 
-    // placement procedure of the interface specification, section Directory
+    // placement: a free way, else up to 500 alternating moves, else the stash
     function bit plan_find(bit [31:0] id, output bit [1:0] place, output bit [2:0] stash);
       place = PLACE_NONE;
       stash = 0;

@@ -27,7 +27,7 @@ module obb_tb;
   localparam int MODE_WORKLOAD = 2;
   localparam int MODE_HOT = 3;
 
-  // latency of the interface specification, section Records
+  // uncontended latency, worst issue slot
   localparam int LATENCY_SOUTH = 13;
   localparam int LATENCY_NORTH = 14;
   localparam int LATENCY_BOUND = 14;
@@ -1525,7 +1525,7 @@ module obb_tb;
     end_run();
   endtask
 
-  // moves a series by the procedure of the specification while traffic goes on
+  // invalidate with drain, wait for drained, commit the new place with a row clear
   task automatic move_series(input bit [31:0] id, input bit [1:0] new_slice, input bit [8:0] new_row);
     bit [1:0] slice;
     bit [8:0] row;
