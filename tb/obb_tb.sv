@@ -236,6 +236,7 @@ module obb_tb;
   realtime axi_drive_time = -1.0;
   int axi_edges = 0;
   int commit_order = 0;
+  int response_stalls = 0;
   int read_accept_edge = 0;
 
   // failures
@@ -709,6 +710,16 @@ module obb_tb;
       #(drive_ns);
     end
   endtask
+
+  // response channels, held off at random in the random run
+  initial begin : response_ready
+    forever begin
+      @(axi_edge);
+      #(drive_ns);
+      s_axi_bready = !response_stalls || model.random_below(100) >= response_stalls;
+      s_axi_rready = !response_stalls || model.random_below(100) >= response_stalls;
+    end
+  end
 
   // write channel master: one write at a time, in the order posted
   initial begin : write_master
@@ -2076,6 +2087,7 @@ module obb_tb;
       bit [8:0] row;
       action = model.random_below(12);
       if (action < 3) begin
+        response_stalls = model.random_below(2) * 40;
         valid_percent = 40 + model.random_below(61);
         miss_percent = model.random_below(20);
         same_percent = model.random_below(30);
