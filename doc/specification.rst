@@ -817,10 +817,22 @@ place the assertion in each core cycle of a command's passage between the
 clocks. Only the ``latency`` run prints ``FIGURE tob_latency_cycles``.
 
 Per-series ordering through the steer queues, the credits, the bypass and the
-write back is checked in two small protocol models before the RTL of those
-units (planned): the link between the top and a slice (quote, credit, hold,
-row clear, marker, ladder clear, directory write) and one group's pipeline
-cycle by cycle with its bypass. Short scripts of the project's own cover a
+write back is checked in two small protocol models: the link between the top
+and a slice (quote, credit, hold, row clear, marker, ladder clear, directory
+write) and one group's pipeline cycle by cycle with its bypass. *Oshun-OBB
+protocol models* gives their contents, sizes and results. Writing them settled
+these rules, which the RTL follows:
+
+* only one drain is outstanding at a time from the software's side, and
+  ``drained`` rises when the last marker has left the merge;
+* the top waits for ``clear_busy`` to rise and then to fall after a ``clear``
+  pulse, since a clear that ended before the top saw it start would hang the
+  book clear;
+* ``out_hold`` counts the records on the record path and in the slice
+  pipeline together, since the path registers never stall;
+* a book clear waits until every record of the quotes before it has been sent
+  before it pulses ``clear``;
+* a marker writes back its unchanged ladder and feeds the bypass like a quote. Short scripts of the project's own cover a
 scan shift simulation through every chain, a four-state run in which no
 control output is unknown after reset, flat timing across both levels, and
 clock insertion and skew on the flat clock network.

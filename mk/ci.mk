@@ -1,0 +1,29 @@
+# what CI runs, and the whole sign-off
+
+SIGNOFF_OUT := $(BUILD)/signoff_ci
+LEVELS_SIGNED := obb_slice obb_top
+
+.PHONY: lint test ci flow-ci early signoff
+
+lint:
+	verilator --lint-only -Wall --top-module obb_top $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv))
+
+# function checks of the sign-off command at both levels, each with its own output folder
+test: lint bench bench-selfcheck
+	@for level in $(LEVELS_SIGNED); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
+	done
+
+# the flow at full size as far as it goes at every level, its checks, and the early sign-off runs
+flow-ci: slice-place slice-check slice-views top-place
+
+early: flow-ci
+	signoff run signoff/obb_slice.toml --early $(SLICE)/4_place.def --out $(SIGNOFF_OUT)/obb_slice.early
+	signoff run signoff/obb_top.toml --early $(TOP)/4_place.def --out $(SIGNOFF_OUT)/obb_top.early
+
+ci: test flow-ci early
+
+# every level from a clean checkout, then the whole sign-off, slice first
+signoff: slice-gds slice-views top-place
+	signoff run signoff/obb_slice.toml --out $(BUILD)/signoff/obb_slice
+	signoff run signoff/obb_top.toml --out $(BUILD)/signoff/obb_top
