@@ -825,9 +825,10 @@ these rules, which the RTL follows:
 
 * only one drain is outstanding at a time from the software's side, and
   ``drained`` rises when the last marker has left the merge;
-* the top waits for ``clear_busy`` to rise and then to fall after a ``clear``
-  pulse, since a clear that ended before the top saw it start would hang the
-  book clear;
+* a clear that ended before the top saw it start would hang the book clear,
+  so the top ignores ``clear_busy`` for 8 cycles after the ``clear`` pulse,
+  longer than the round trip through the stations, and then waits for it to
+  fall; the slice's clear takes 256 cycles, so it cannot end unseen;
 * ``out_hold`` counts the records on the record path and in the slice
   pipeline together, since the path registers never stall;
 * a book clear waits until every record of the quotes before it has been sent
