@@ -2,6 +2,9 @@
 
 SLICE_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
+# the top's views of the slice come from the routed layout
+SLICE_VIEW_SOURCE := $(SLICE)/6_final.odb
+
 $(SLICE)/5_cts.hash: $(SLICE)/4_place.odb $(SLICE_FLOW) flow/obb_slice/cts.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
@@ -16,12 +19,18 @@ $(SLICE)/6_1_route.odb $(SLICE)/6_1_route.def &: $(SLICE)/6_1_route.hash
 	IN=$(SLICE)/5_cts.odb SDC=$(SLICE_SDC) OUT=$(SLICE)/6_1_route.odb DEF=$(SLICE)/6_1_route.def REPORTS=$(SLICE)/reports THREADS=$(FLOW_THREADS) $(SLICE_STAGE) flow/obb_slice/route.tcl > $(SLICE)/logs/6_1_route.log 2>&1 || (tail -20 $(SLICE)/logs/6_1_route.log; exit 1)
 	@grep -E '^(route:|worst slack|tns)' $(SLICE)/logs/6_1_route.log
 
-$(SLICE)/6_2_eco.hash: $(SLICE)/6_1_route.odb $(SLICE_FLOW) flow/obb_slice/eco.tcl FORCE
+# The ECO runs once a mode: the functional constraints first, then those of scan shift, whose
+# smaller input budget on scan_in leaves hold to mend that the functional repair cannot see.
+SLICE_SHIFT_SDC := constraints/obb_slice.shift.sdc
+
+$(SLICE)/6_2_eco.hash: $(SLICE)/6_1_route.odb $(SLICE_SHIFT_SDC) $(SLICE_FLOW) flow/obb_slice/eco.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(SLICE)/6_2_eco.odb $(SLICE)/6_2_eco.def &: $(SLICE)/6_2_eco.hash
-	IN=$(SLICE)/6_1_route.odb SDC=$(SLICE_SDC) OUT=$(SLICE)/6_2_eco.odb DEF=$(SLICE)/6_2_eco.def REPORTS=$(SLICE)/reports THREADS=$(FLOW_THREADS) $(SLICE_STAGE) flow/obb_slice/eco.tcl > $(SLICE)/logs/6_2_eco.log 2>&1 || (tail -20 $(SLICE)/logs/6_2_eco.log; exit 1)
-	@grep -E '^(eco:|worst slack|tns)' $(SLICE)/logs/6_2_eco.log
+	IN=$(SLICE)/6_1_route.odb SDC=$(SLICE_SDC) OUT=$(SLICE)/6_2_eco_func.odb DEF=$(SLICE)/6_2_eco_func.def REPORTS=$(SLICE)/reports THREADS=$(FLOW_THREADS) $(SLICE_STAGE) flow/obb_slice/eco.tcl > $(SLICE)/logs/6_2_eco_func.log 2>&1 || (tail -20 $(SLICE)/logs/6_2_eco_func.log; exit 1)
+	@grep -E '^(eco:|tns)' $(SLICE)/logs/6_2_eco_func.log
+	IN=$(SLICE)/6_2_eco_func.odb SDC=$(SLICE_SHIFT_SDC) OUT=$(SLICE)/6_2_eco.odb DEF=$(SLICE)/6_2_eco.def REPORTS=$(SLICE)/reports THREADS=$(FLOW_THREADS) $(SLICE_STAGE) flow/obb_slice/eco.tcl > $(SLICE)/logs/6_2_eco_shift.log 2>&1 || (tail -20 $(SLICE)/logs/6_2_eco_shift.log; exit 1)
+	@grep -E '^(eco:|tns)' $(SLICE)/logs/6_2_eco_shift.log
 
 $(SLICE)/6_final.hash: $(SLICE)/6_2_eco.odb $(SLICE_FLOW) flow/obb_slice/finish.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)

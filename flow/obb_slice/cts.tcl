@@ -81,8 +81,9 @@ if {[dict size $leaf_buffers] == 0} {
   error "cts: no leaf of the ungated tree clocks a register"
 }
 
-# Each SRAM gets a leaf buffer of its own, a twin of the nearest register leaf buffer on the same
-# parent net, so its clock arrives with the registers' and their leaf nets keep their load.
+# Each SRAM gets a leaf buffer of its own, hung one level above the nearest register leaf buffer,
+# so its clock comes slightly ahead of the registers'. The read out of the SRAM is the tightest path
+# of the slice and the SRAM inputs need 50 ps of hold, which both gain from the earlier clock.
 set index 0
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -99,7 +100,12 @@ foreach pin $sram_clock_pins {
   set twin [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$twin findITerm A] connect [[$best findITerm A] getNet]
+  set parent [[$best findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  [$twin findITerm A] connect $parent
   [$twin findITerm Y] connect $net
   $pin connect $net
   # beside the pin edge of the macro, which faces left in R0 and right in MY
@@ -134,8 +140,30 @@ if {[catch {source scripts/clock_insertion.tcl} message]} {
   puts "cts: $message"
 }
 
-# The SRAM inputs need 50 ps of hold at every corner, and routing takes some of the margin back.
+# A port may meet a buffer, an inverter or a register, never other logic. scan_en is held constant in both
+# modes and has its own tree.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$net isSpecial] || [$net getName] in {clk scan_en}} continue
+  set buffered 1
+  foreach pin [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port
+    puts "cts: buffer added at port [$port getName]"
+  }
+}
+
+# The scan enable is constant under case analysis in both modes, so repair would pass over its
+# tree; it is repaired with the case lifted, and the constraints are read again.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(SDC)
+
+# The SRAM inputs need 50 ps of hold at every corner, and routing takes some of the margin back.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement

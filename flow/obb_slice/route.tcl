@@ -26,7 +26,10 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/rout
 # repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
