@@ -1,0 +1,153 @@
+# the project's own checks beside the sign-off command: equivalence, scan shift, four-state reset
+# and the layout figures
+
+include tools/equiv.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_SLICE := $(BUILD)/obb_slice
+CHECK_TOP := $(BUILD)/obb_top
+
+# last layout of each level, final when it exists
+SLICE_LAST ?= $(firstword $(wildcard $(CHECK_SLICE)/6_final.v) $(CHECK_SLICE)/4_place.odb)
+TOP_LAST ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.v) $(CHECK_TOP)/4_place.odb)
+SLICE_LAST_DEF ?= $(firstword $(wildcard $(CHECK_SLICE)/6_final.def) $(CHECK_SLICE)/4_place.def)
+TOP_LAST_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.def) $(CHECK_TOP)/4_place.def)
+
+.PHONY: checks equiv equiv-slice equiv-top scan-sim scan-sim-slice scan-sim-top x-check figures figures-slice figures-top figures-clock
+
+checks: equiv scan-sim x-check figures
+
+# netlists, written by the router from a database or taken as the flow wrote them
+
+define netlist_from
+	@mkdir -p $(@D)
+	@if [ "$(suffix $<)" = .odb ]; then \
+	  IN=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }; \
+	else \
+	  cp $< $@; \
+	fi
+	@echo "netlist: $@ from $<"
+endef
+
+$(CHECKS)/obb_slice/netlist.v: $(SLICE_LAST) scripts/write_netlist.tcl
+	$(netlist_from)
+
+$(CHECKS)/obb_top/netlist.v: $(TOP_LAST) scripts/write_netlist.tcl
+	$(netlist_from)
+
+# equivalence with scan held off and the scan outputs removed on both sides
+
+EQUIV := $(realpath $(BUILD))/checks/equiv
+
+define equivalence
+	@rm -rf $(EQUIV)/$(1)
+	@mkdir -p $(EQUIV)/$(1)/in
+	@$(call EQUIV_REFERENCE,$(1),$(2),$(3),$(EQUIV)/$(1)/in/ref.v) > $(EQUIV)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV)/$(1)/reference.log; exit 1; }
+	@tclsh scripts/remove_ports.tcl $(CHECKS)/$(1)/netlist.v $(EQUIV)/$(1)/in/net.v scan_out
+	@$(call EQUIV_HINTS,$(EQUIV)/$(1),$(1)) > $(EQUIV)/$(1)/hints.log 2>&1 || { tail -20 $(EQUIV)/$(1)/hints.log; exit 1; }
+	@$(call EQUIV_JOB,$(EQUIV)/$(1),$(1),$(2),$(4),$(5),$(6),$(7),$(8))
+	@echo "equivalence $(1): $(shell readlink -f $(CHECKS)/$(1)/netlist.v) against the RTL"
+	@start=$$(date +%s); $(call EQUIV_RUN,$(EQUIV)/$(1),$(1)); echo "equivalence $(1): proved in $$(( $$(date +%s) - start )) s"
+endef
+
+equiv: equiv-slice equiv-top
+
+equiv-slice: $(CHECKS)/obb_slice/netlist.v
+	$(call equivalence,obb_slice,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib,,clk,scan_en:0,rst_n:0,2,golden_x:free)
+
+# The slice is a black box of the top. With test_mode held low the reset synchronizers' bypass
+# muxes leave logic from the reset inputs to their clears that no longer depends on them. The
+# merge FIFO's read of its twelve entries is unknown past the end in the RTL, so an unknown of the
+# RTL may take any value, and registers without a reset may start in any state.
+equiv-top: $(CHECKS)/obb_top/netlist.v
+	$(call equivalence,obb_top,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib,--blackbox obb_slice,clk,scan_en:0 test_mode:0,rst_n:0 aresetn:0,8,golden_x:dont_care unset_registers:chosen_after_reset logic_that_cancels:allow)
+
+# scan shift through every chain of the last netlist, with the kit's cell models
+
+SCAN_SIM := $(CHECKS)/scan_sim
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
+RVT_MODELS := $(wildcard $(CELL_MODELS)/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells share their function and
+# are made from them by name, without the primitives, which the RVT files already define.
+$(SCAN_SIM)/cells/models.done: $(RVT_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(RVT_MODELS)" || { echo "scan: no cell models in $(CELL_MODELS)/stdcell"; exit 1; }
+	@for vt in L SL; do \
+	  for model in $(RVT_MODELS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+	      > $(@D)/$$(basename $$model | sed "s/_RVT_/_$${vt}VT_/"); \
+	  done; \
+	done
+	@touch $@
+
+$(SCAN_SIM)/obb_slice/chains.txt: $(CHECKS)/obb_slice/netlist.v scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chains.tcl $< 8 > $@ || { rm -f $@; exit 1; }
+
+$(SCAN_SIM)/obb_top/chains.txt: $(CHECKS)/obb_top/netlist.v $(SCAN_SIM)/obb_slice/chains.txt scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chains.tcl $< 36 obb_slice $(SCAN_SIM)/obb_slice/chains.txt > $@ || { rm -f $@; exit 1; }
+
+define scan_shift
+	@start=$$(date +%s); \
+	$(SIM_FOUR_STATE) -nospecify $(3) tests/scan_shift_tb.sv $(2) $(RVT_MODELS) $(SCAN_SIM)/cells/*.v \
+	  --top scan_shift_tb +chains=$(SCAN_SIM)/$(1)/chains.txt > $(SCAN_SIM)/$(1)/run.log 2>&1; status=$$?; \
+	grep -E '^chain .* wrong|^SCAN SHIFT' $(SCAN_SIM)/$(1)/run.log; \
+	echo "scan shift $(1): $$(( $$(date +%s) - start )) s"; \
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SIM)/$(1)/run.log && [ $$status -eq 0 ]
+endef
+
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice: $(SCAN_SIM)/obb_slice/chains.txt $(SCAN_SIM)/cells/models.done tests/scan_shift_tb.sv
+	$(call scan_shift,obb_slice,$(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v,)
+
+# the top with the slice's own netlist in its four places
+scan-sim-top: $(SCAN_SIM)/obb_top/chains.txt $(SCAN_SIM)/cells/models.done tests/scan_shift_tb.sv
+	$(call scan_shift,obb_top,$(CHECKS)/obb_top/netlist.v $(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram7_2048x39.v,-DTOP_LEVEL)
+
+# four-state run of the top RTL from a joint reset at time zero
+
+X_CHECK := $(CHECKS)/x_check
+X_CHECK_SOURCES := tests/x_check_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv))
+
+x-check: $(X_CHECK_SOURCES)
+	@mkdir -p $(X_CHECK)
+	@$(SIM_FOUR_STATE) $(X_CHECK_SOURCES) --top x_check_tb > $(X_CHECK)/run.log 2>&1; status=$$?; \
+	sed -n '/^joint reset released/,$$p' $(X_CHECK)/run.log | grep -v '^- '; grep '^X ' $(X_CHECK)/run.log; \
+	grep -q '^X-CHECK PASS' $(X_CHECK)/run.log && [ $$status -eq 0 ]
+
+# figures of the last layout that the sign-off command does not measure
+
+FIGURES := $(CHECKS)/figures
+
+figures: figures-slice figures-top figures-clock
+
+figures-slice: $(SLICE_LAST_DEF) $(CHECK_SLICE)/logs/synth.log scripts/figures.tcl
+	@mkdir -p $(FIGURES)
+	@echo "figures obb_slice: $<"
+	@LEVEL=obb_slice DEF=$< SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log COUNTS=$(FIGURES)/obb_slice.counts \
+	  $(VIEWER) scripts/figures.tcl > $(FIGURES)/obb_slice.log 2>&1; status=$$?; \
+	grep -E '^(figure|cells|pins|pin |figures|Error)' $(FIGURES)/obb_slice.log; [ $$status -eq 0 ]
+
+figures-top: $(TOP_LAST_DEF) $(CHECK_TOP)/logs/synth.log $(CHECK_SLICE)/logs/synth.log $(CHECK_SLICE)/views/obb_slice.lef figures-slice scripts/figures.tcl
+	@echo "figures obb_top: $<"
+	@LEVEL=obb_top DEF=$< SYNTH_LOG=$(CHECK_TOP)/logs/synth.log SLICE_SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log \
+	  SLICE_COUNTS=$(FIGURES)/obb_slice.counts SLICE_LEF=$(CHECK_SLICE)/views/obb_slice.lef COUNTS=$(FIGURES)/obb_top.counts \
+	  $(VIEWER) scripts/figures.tcl > $(FIGURES)/obb_top.log 2>&1; status=$$?; \
+	grep -E '^(figure|cells|pins|pin |slice |figures|Error)' $(FIGURES)/obb_top.log; [ $$status -eq 0 ]
+
+# Clock insertion and skew of the slice's final tree, from its extracted parasitics. The top has
+# no clock tree yet, so insertion and skew across the hierarchy are not measured and fail.
+figures-clock: figures-clock-slice figures-clock-top
+
+figures-clock-slice: $(CHECK_SLICE)/6_final.odb $(CHECK_SLICE)/reports/6_final.spef scripts/clock_figures.tcl scripts/clock_insertion.tcl
+	@mkdir -p $(FIGURES)
+	@IN=$< SDC=constraints/obb_slice.func.sdc SPEF=$(CHECK_SLICE)/reports/6_final.spef $(LAYOUT) -threads $(FLOW_THREADS) scripts/clock_figures.tcl \
+	  > $(FIGURES)/clock_slice.log 2>&1; status=$$?; \
+	grep -E '^clock:|Error' $(FIGURES)/clock_slice.log; [ $$status -eq 0 ]
+
+figures-clock-top:
+	@echo "clock obb_top: insertion and skew across the hierarchy are not measured, the top has no clock tree"
+	@exit 1
