@@ -67,7 +67,10 @@ set m4_offset 0.012
 set pin_box [[lindex [[$sram_master findMTerm {addr_in[0]}] getMPins] 0] getGeometry]
 set pin_offset [um [expr {([[lindex $pin_box 0] yMin] + [[lindex $pin_box 0] yMax]) / 2}]]
 set lower_y [snap_up $directory_bottom $m4_pitch]
-set upper_y [expr {$lower_y + $sram_height}]
+
+# The M4 shapes along the facing edges of two abutted ways stood 0.04 um apart, which the router's
+# end-to-end spacing check flags, so the upper way starts two M4 pitches higher.
+set upper_y [expr {$lower_y + $sram_height + 2 * $m4_pitch}]
 while {abs(fmod($upper_y + $sram_height - $pin_offset - $m4_offset + 1e-6, $m4_pitch)) > 2e-6} {
   set upper_y [expr {$upper_y + 0.001}]
 }
