@@ -1,0 +1,248 @@
+set macro_masters {fakeram7_2048x39}
+source flow/obb_top/settings.tcl
+
+# Setup is repaired at SS and hold at SS and FF in one session. The shared setup reads each library
+# once, so its reads are split here into one for each corner.
+define_corners ss ff
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner ss $file
+  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/common.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+read_lef $::env(SLICE_LEF)
+read_liberty -corner ss $::env(SLICE_LIB)
+read_liberty -corner ff $::env(SLICE_LIB_FF)
+
+load_design obb_top $::env(IN) $::env(SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# The platform's clock wire value is an average over all layers; the trunk and the tree are routed
+# on M4 to M7 and their long wires sit on M5.
+set_wire_rc -clock -layer M5
+source flow/obb_top/clock.tcl
+
+# The tree builder puts blocks and SRAMs on a macro tree of their own, apart from the registers
+# around them. The slices get the trunk below, and the SRAMs hang on the register tree.
+set slices {}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$master getName] eq "obb_slice"} {
+    dict set slices [$inst getName] $pin
+  } else {
+    lappend sram_clock_pins $pin
+  }
+  $pin disconnect
+}
+if {[dict size $slices] != 4 || [llength $sram_clock_pins] != 4} {
+  error "cts: [dict size $slices] slice and [llength $sram_clock_pins] SRAM clock pins, not 4 and 4"
+}
+
+# register tree of LVT buffers, gated branches balanced by the builder
+set tree_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -max_skew 25 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 50
+
+set clock_net [[$block findBTerm clk] getNet]
+set register_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
+puts "cts: register tree from [llength $register_roots] root cells"
+
+proc place_cell {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {master name input x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  place_cell $inst $x $y
+  return $net
+}
+
+# The buffer takes the listed load pins of the net on a net of its own, which delays them by one
+# stage. It stands beside the net's driver.
+proc delay_loads {net loads master name x y} {
+  set output [clock_buffer $master $name $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# Trunk from the clk pin up the middle of the spine to a branch point halfway between the south and
+# north slice clock pins, with one leaf buffer near each slice pin.
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set slice_pins {}
+dict for {name pin} $slices {
+  lassign [$pin getAvgXY] found x y
+  dict set slice_pins $name [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set south_y [tcl::mathfunc::min {*}[lmap {name place} $slice_pins {lindex $place 1}]]
+set north_y [tcl::mathfunc::max {*}[lmap {name place} $slice_pins {lindex $place 1}]]
+set branch_y [expr {($south_y + $north_y) / 2}]
+set spine_x $port_x
+
+set trunk [clock_buffer BUFx24_ASAP7_75t_L clock_trunk_0 $clock_net $spine_x 6.0]
+set trunk [clock_buffer BUFx24_ASAP7_75t_L clock_trunk_1 $trunk $spine_x [expr {$branch_y / 2}]]
+set branches [dict create \
+  north [clock_buffer BUFx24_ASAP7_75t_L clock_branch_north $trunk $spine_x $branch_y] \
+  south [clock_buffer BUFx24_ASAP7_75t_L clock_branch_south $trunk $spine_x $branch_y]]
+puts [format "cts: trunk up x = %.1f um, branch at y = %.1f um" $spine_x $branch_y]
+
+# A leaf buffer stands beside its slice pin, or past the directory column where that lies between.
+proc leaf_place {x y} {
+  set step [expr {$x < $::spine_x ? 1.0 : -1.0}]
+  set x [expr {$x + 2 * $step}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] / double($::dbu) - 1.5}]
+    set x_high [expr {[$box xMax] / double($::dbu) + 1.5}]
+    set y_low [expr {[$box yMin] / double($::dbu)}]
+    set y_high [expr {[$box yMax] / double($::dbu)}]
+    if {$y < $y_low || $y > $y_high || $x < $x_low || $x > $x_high} continue
+    set x [expr {$step > 0 ? $x_high : $x_low - 1.5}]
+  }
+  return $x
+}
+dict for {name place} $slice_pins {
+  lassign $place x y
+  set branch [dict get $branches [expr {$y > $branch_y ? "north" : "south"}]]
+  set leaf [clock_buffer BUFx24_ASAP7_75t_L clock_$name $branch [leaf_place $x $y] $y]
+  [dict get $slices $name] connect $leaf
+}
+
+# Each SRAM gets a leaf buffer of its own, a twin of the nearest register leaf buffer on the same
+# parent net, so its clock arrives with the registers' and their leaf nets keep their load.
+set leaf_buffers {}
+foreach iterm [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_property $iterm instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaf_buffers [$driver getInst] 1
+  }
+}
+set index 0
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance 1e12
+  foreach buffer [dict keys $leaf_buffers] {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $buffer
+    }
+  }
+  lassign [$best getLocation] x y
+  set net [clock_buffer [[$best getMaster] getName] sram_clock_$index [[$best findITerm A] getNet] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $pin connect $net
+  incr index
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins on leaf buffers of their own"
+detailed_placement
+
+# port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# The middle of the slices' register arrivals (pin plus the view's insertion) is balanced against the
+# mean of the top's core_clk registers, one LVT buffer at a time on whichever side is early. A buffer
+# is worth 20 to 30 ps at SS, so the balance stops within half of that.
+set tolerance 15.0
+set delays 0
+while 1 {
+  estimate_parasitics -placement
+  set arrivals [core_register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set slice_middle [expr {([tcl::mathfunc::min {*}[lmap name [dict keys $slices] {slice_arrival $name min}]] + \
+    [tcl::mathfunc::max {*}[lmap name [dict keys $slices] {slice_arrival $name max}]]) / 2}]
+  set difference [expr {$slice_middle - $mean}]
+  puts [format "cts: slice registers %.1f ps in the middle, top registers %.1f ps on average" $slice_middle $mean]
+  if {abs($difference) <= $tolerance} break
+  # a miss is reported and the flow goes on
+  if {$delays >= 16} {
+    puts [format "cts: slices and registers still %.1f ps apart after %d delay buffers" $difference $delays]
+    break
+  }
+  if {$difference < 0} {
+    set net [$block findNet clock_trunk_0]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    delay_loads $net $loads BUFx12_ASAP7_75t_L clock_trunk_delay_$delays $spine_x 8.0
+  } else {
+    set loads [lmap iterm [$clock_net getITerms] {
+      if {[[$iterm getInst] getName] eq "clock_trunk_0"} continue
+      set iterm
+    }]
+    delay_loads $clock_net $loads BUFx12_ASAP7_75t_L clock_register_delay_$delays $spine_x 4.0
+  }
+  incr delays
+}
+detailed_placement
+puts [format "cts: %d delay buffers, slices and registers %.1f ps apart" $delays $difference]
+
+# insertion and skew across both levels at SS
+estimate_parasitics -placement
+set report_dir $::env(REPORTS)
+file mkdir $report_dir
+report_clock_insertion $report_dir/cts_insertion.rpt
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+
+# The SRAM inputs need 50 ps of hold at every corner, and routing takes some of the margin back.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+# Quote inputs are timed from the mean register arrival, and the derates spread the long tree by
+# 60 ps or more, so a port whose ingress register is clocked late can miss hold where its register's
+# D pin is shared with setup-critical paths. A delay buffer on the last gate's input from the port
+# side cures it without slowing the port's other loads.
+set port_fixes 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+  set loads {}
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} continue
+    dict set loads [get_full_name [get_property [lindex [get_property $path points] end-2] pin]] 1
+  }
+  if {[dict size $loads] == 0} break
+  foreach load [dict keys $loads] {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load] -buffer_name port_hold \
+      -net_name port_hold
+    incr port_fixes
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $port_fixes delay buffers on quote port loads for hold"
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/cts_hold.rpt
+report_design_area
+
+write_stage $::env(OUT)
+write_def $::env(DEF)

@@ -1,0 +1,79 @@
+set macro_masters {fakeram7_2048x39}
+source flow/obb_top/settings.tcl
+
+# setup at SS, hold at SS and FF, on the extracted layout
+define_corners ss ff
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner ss $file
+  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/common.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+read_lef $::env(SLICE_LEF)
+read_liberty -corner ss $::env(SLICE_LIB)
+read_liberty -corner ff $::env(SLICE_LIB_FF)
+
+set ::clock_tree_built 1
+load_design obb_top $::env(IN) $::env(SDC)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $::env(THREADS)
+set report_dir $::env(REPORTS)
+file mkdir $report_dir
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef $::report_dir/$name.spef
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: %s setup %.1f ps at SS, TNS %.1f ps, hold %.1f ps over SS and FF" $name $setup \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
+  return [list $setup $hold]
+}
+
+lassign [extract eco_before] setup_slack hold_slack
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_before_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_before_hold.rpt
+
+# A layout that meets both goes through unchanged, so the router is not run again for nothing.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "eco: nothing misses"
+  write_stage $::env(OUT)
+  write_def $::env(DEF)
+} else {
+  # repair on the extracted wires, then the changed nets are routed again
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+
+  # A patch that the router cannot close in 30 minutes stops the stage.
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
+    -droute_time_limit 1800 -verbose 1
+  set violations 0
+  set channel [open $report_dir/eco_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*violation type} $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  puts "eco: $violations violations after detailed routing"
+
+  # the database and its DEF before extraction, which drops the router's patches
+  write_stage $::env(OUT)
+  write_def $::env(DEF)
+
+  extract eco_after
+  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup.rpt
+  report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold.rpt
+}
