@@ -196,6 +196,8 @@ module obb_tb;
   int latency_count [4] = '{0, 0, 0, 0};
   longint ready_low_cycles = 0;
   int records_in_reset = 0;
+  int sample_axi_edges = 0;
+  logic previous_readies [3] = '{1'b0, 1'b0, 1'b0};
 
   // AXI master state
   typedef struct {
@@ -500,11 +502,18 @@ module obb_tb;
       if (!rst_n && core_reset_axi_edges >= 3 && (awready_sample || wready_sample || arready_sample)) begin
         fail("AXI ready high while the core is in reset");
       end
+      if (axi_edges == sample_axi_edges && (awready_sample !== previous_readies[0] || wready_sample !== previous_readies[1]
+          || arready_sample !== previous_readies[2])) begin
+        fail("AXI ready changed between axi_clk edges");
+      end
       if (aresetn && axi_reset_seen && ($isunknown(awready_sample) || $isunknown(wready_sample)
           || $isunknown(arready_sample) || $isunknown(bvalid_sample) || $isunknown(rvalid_sample))) begin
         fail("AXI handshake output unknown");
       end
     end
+
+    sample_axi_edges = axi_edges;
+    previous_readies = '{awready_sample, wready_sample, arready_sample};
 
     // records launched at the last edge
     if (records_on) begin
