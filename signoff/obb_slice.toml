@@ -18,6 +18,11 @@ sdc = ["constraints/obb_slice.shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the slice is tested where it stands in the top's testbench, which needs the directory SRAMs too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
 # slice port budgets, one set for all four placements
 [[timing.port]]
 name = ["rst_n", "in_valid", "in_clear", "in_marker", "in_row", "in_data", "out_hold", "clear"]
