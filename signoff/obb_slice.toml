@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/obb_slice/synth/obb_slice.v"
-def = "build/obb_slice/4_place.def"
+def = "build/obb_slice/6_final.def"
+gds = "build/obb_slice/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/obb_top/synth/obb_top.v"
-def = "build/obb_top/4_place.def"
+def = "build/obb_top/6_final.def"
+gds = "build/obb_top/6_final.gds"
 
 [[mode]]
 name = "func"
