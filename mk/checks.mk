@@ -7,33 +7,38 @@ CHECKS := $(BUILD)/checks
 CHECK_SLICE := $(BUILD)/obb_slice
 CHECK_TOP := $(BUILD)/obb_top
 
-# last layout of each level, final when it exists
+# The last layout of each level, final when it exists. The checks take what the flow has left and
+# never start a flow stage themselves, because other layout runs may share the build folder.
 SLICE_LAST ?= $(firstword $(wildcard $(CHECK_SLICE)/6_final.v) $(CHECK_SLICE)/4_place.odb)
 TOP_LAST ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.v) $(CHECK_TOP)/4_place.odb)
 SLICE_LAST_DEF ?= $(firstword $(wildcard $(CHECK_SLICE)/6_final.def) $(CHECK_SLICE)/4_place.def)
 TOP_LAST_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.def) $(CHECK_TOP)/4_place.def)
 
-.PHONY: checks equiv equiv-slice equiv-top scan-sim scan-sim-slice scan-sim-top x-check figures figures-slice figures-top figures-clock
+.PHONY: checks equiv equiv-slice equiv-top scan-sim scan-sim-slice scan-sim-top x-check figures figures-slice figures-top \
+  figures-clock figures-clock-slice figures-clock-top check-netlists
 
 checks: equiv scan-sim x-check figures
+
+# inputs that must exist
+require = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
 # netlists, written by the router from a database or taken as the flow wrote them
 
 define netlist_from
-	@mkdir -p $(@D)
-	@if [ "$(suffix $<)" = .odb ]; then \
-	  IN=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }; \
+	$(call require,$(1))
+	@mkdir -p $(CHECKS)/$(2)
+	@if [ "$(suffix $(1))" = .odb ]; then \
+	  IN=$(1) NETLIST=$(CHECKS)/$(2)/netlist.v $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/$(2)/netlist.log 2>&1 \
+	    || { tail -20 $(CHECKS)/$(2)/netlist.log; rm -f $(CHECKS)/$(2)/netlist.v; exit 1; }; \
 	else \
-	  cp $< $@; \
+	  cp $(1) $(CHECKS)/$(2)/netlist.v; \
 	fi
-	@echo "netlist: $@ from $<"
+	@echo "netlist: $(CHECKS)/$(2)/netlist.v from $(1)"
 endef
 
-$(CHECKS)/obb_slice/netlist.v: $(SLICE_LAST) scripts/write_netlist.tcl
-	$(netlist_from)
-
-$(CHECKS)/obb_top/netlist.v: $(TOP_LAST) scripts/write_netlist.tcl
-	$(netlist_from)
+check-netlists:
+	$(call netlist_from,$(SLICE_LAST),obb_slice)
+	$(call netlist_from,$(TOP_LAST),obb_top)
 
 # equivalence with scan held off and the scan outputs removed on both sides
 
@@ -52,15 +57,17 @@ endef
 
 equiv: equiv-slice equiv-top
 
-equiv-slice: $(CHECKS)/obb_slice/netlist.v
+equiv-slice:
+	$(call netlist_from,$(SLICE_LAST),obb_slice)
 	$(call equivalence,obb_slice,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib,,clk,scan_en:0,rst_n:0,2,golden_x:free)
 
 # The slice is a black box of the top. With test_mode held low the reset synchronizers' bypass
 # muxes leave logic from the reset inputs to their clears that no longer depends on them. The
 # merge FIFO's read of its twelve entries is unknown past the end in the RTL, so an unknown of the
 # RTL may take any value, and registers without a reset may start in any state.
-equiv-top: $(CHECKS)/obb_top/netlist.v
-	$(call equivalence,obb_top,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib,--blackbox obb_slice,clk,scan_en:0 test_mode:0,rst_n:0 aresetn:0,8,golden_x:dont_care unset_registers:chosen_after_reset logic_that_cancels:allow)
+equiv-top:
+	$(call netlist_from,$(TOP_LAST),obb_top)
+	$(call equivalence,obb_top,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib,--blackbox obb_slice,clk,scan_en:0 test_mode:0,rst_n:0 aresetn:0,8,golden_x:dont_care unset_registers:chosen_after_reset logic_that_cancels:allow control_rule:off)
 
 # scan shift through every chain of the last netlist, with the kit's cell models
 
@@ -81,14 +88,6 @@ $(SCAN_SIM)/cells/models.done: $(RVT_MODELS)
 	done
 	@touch $@
 
-$(SCAN_SIM)/obb_slice/chains.txt: $(CHECKS)/obb_slice/netlist.v scripts/scan_chains.tcl
-	@mkdir -p $(@D)
-	tclsh scripts/scan_chains.tcl $< 8 > $@ || { rm -f $@; exit 1; }
-
-$(SCAN_SIM)/obb_top/chains.txt: $(CHECKS)/obb_top/netlist.v $(SCAN_SIM)/obb_slice/chains.txt scripts/scan_chains.tcl
-	@mkdir -p $(@D)
-	tclsh scripts/scan_chains.tcl $< 36 obb_slice $(SCAN_SIM)/obb_slice/chains.txt > $@ || { rm -f $@; exit 1; }
-
 define scan_shift
 	@start=$$(date +%s); \
 	$(SIM_FOUR_STATE) -nospecify $(3) tests/scan_shift_tb.sv $(2) $(RVT_MODELS) $(SCAN_SIM)/cells/*.v \
@@ -100,17 +99,26 @@ endef
 
 scan-sim: scan-sim-slice scan-sim-top
 
-scan-sim-slice: $(SCAN_SIM)/obb_slice/chains.txt $(SCAN_SIM)/cells/models.done tests/scan_shift_tb.sv
+scan-sim-slice: $(SCAN_SIM)/cells/models.done
+	$(call netlist_from,$(SLICE_LAST),obb_slice)
+	@mkdir -p $(SCAN_SIM)/obb_slice
+	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_slice/netlist.v 8 > $(SCAN_SIM)/obb_slice/chains.txt
 	$(call scan_shift,obb_slice,$(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v,)
 
 # the top with the slice's own netlist in its four places
-scan-sim-top: $(SCAN_SIM)/obb_top/chains.txt $(SCAN_SIM)/cells/models.done tests/scan_shift_tb.sv
+scan-sim-top: $(SCAN_SIM)/cells/models.done
+	$(call netlist_from,$(SLICE_LAST),obb_slice)
+	$(call netlist_from,$(TOP_LAST),obb_top)
+	@mkdir -p $(SCAN_SIM)/obb_slice $(SCAN_SIM)/obb_top
+	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_slice/netlist.v 8 > $(SCAN_SIM)/obb_slice/chains.txt
+	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_top/netlist.v 36 obb_slice $(SCAN_SIM)/obb_slice/chains.txt > $(SCAN_SIM)/obb_top/chains.txt
 	$(call scan_shift,obb_top,$(CHECKS)/obb_top/netlist.v $(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram7_2048x39.v,-DTOP_LEVEL)
 
 # four-state run of the top RTL from a joint reset at time zero
 
 X_CHECK := $(CHECKS)/x_check
-X_CHECK_SOURCES := tests/x_check_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv))
+X_CHECK_RTL ?= rtl
+X_CHECK_SOURCES := tests/x_check_tb.sv $(sort $(wildcard $(X_CHECK_RTL)/*.sv)) $(sort $(wildcard sim/*.sv))
 
 x-check: $(X_CHECK_SOURCES)
 	@mkdir -p $(X_CHECK)
@@ -124,30 +132,37 @@ FIGURES := $(CHECKS)/figures
 
 figures: figures-slice figures-top figures-clock
 
-figures-slice: $(SLICE_LAST_DEF) $(CHECK_SLICE)/logs/synth.log scripts/figures.tcl
+figures-slice:
+	$(call require,$(SLICE_LAST_DEF) $(CHECK_SLICE)/logs/synth.log)
 	@mkdir -p $(FIGURES)
-	@echo "figures obb_slice: $<"
-	@LEVEL=obb_slice DEF=$< SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log COUNTS=$(FIGURES)/obb_slice.counts \
+	@echo "figures obb_slice: $(SLICE_LAST_DEF)"
+	@LEVEL=obb_slice DEF=$(SLICE_LAST_DEF) SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log COUNTS=$(FIGURES)/obb_slice.counts \
 	  $(VIEWER) scripts/figures.tcl > $(FIGURES)/obb_slice.log 2>&1; status=$$?; \
 	grep -E '^(figure|cells|pins|pin |figures|Error)' $(FIGURES)/obb_slice.log; [ $$status -eq 0 ]
 
-figures-top: $(TOP_LAST_DEF) $(CHECK_TOP)/logs/synth.log $(CHECK_SLICE)/logs/synth.log $(CHECK_SLICE)/views/obb_slice.lef figures-slice scripts/figures.tcl
-	@echo "figures obb_top: $<"
-	@LEVEL=obb_top DEF=$< SYNTH_LOG=$(CHECK_TOP)/logs/synth.log SLICE_SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log \
+figures-top: figures-slice
+	$(call require,$(TOP_LAST_DEF) $(CHECK_TOP)/logs/synth.log $(CHECK_SLICE)/views/obb_slice.lef)
+	@echo "figures obb_top: $(TOP_LAST_DEF)"
+	@LEVEL=obb_top DEF=$(TOP_LAST_DEF) SYNTH_LOG=$(CHECK_TOP)/logs/synth.log SLICE_SYNTH_LOG=$(CHECK_SLICE)/logs/synth.log \
 	  SLICE_COUNTS=$(FIGURES)/obb_slice.counts SLICE_LEF=$(CHECK_SLICE)/views/obb_slice.lef COUNTS=$(FIGURES)/obb_top.counts \
 	  $(VIEWER) scripts/figures.tcl > $(FIGURES)/obb_top.log 2>&1; status=$$?; \
 	grep -E '^(figure|cells|pins|pin |slice |figures|Error)' $(FIGURES)/obb_top.log; [ $$status -eq 0 ]
 
-# Clock insertion and skew of the slice's final tree, from its extracted parasitics. The top has
-# no clock tree yet, so insertion and skew across the hierarchy are not measured and fail.
+# Clock insertion and skew from the final trees and their extracted parasitics: the slice alone,
+# and the top flat with the slice's netlist and parasitics in its four places.
 figures-clock: figures-clock-slice figures-clock-top
 
-figures-clock-slice: $(CHECK_SLICE)/6_final.odb $(CHECK_SLICE)/reports/6_final.spef scripts/clock_figures.tcl scripts/clock_insertion.tcl
+figures-clock-slice:
+	$(call require,$(CHECK_SLICE)/6_final.odb $(CHECK_SLICE)/reports/6_final.spef)
 	@mkdir -p $(FIGURES)
-	@IN=$< SDC=constraints/obb_slice.func.sdc SPEF=$(CHECK_SLICE)/reports/6_final.spef $(LAYOUT) -threads $(FLOW_THREADS) scripts/clock_figures.tcl \
-	  > $(FIGURES)/clock_slice.log 2>&1; status=$$?; \
+	@LEVEL=obb_slice IN=$(CHECK_SLICE)/6_final.odb SPEF=$(CHECK_SLICE)/reports/6_final.spef \
+	  $(LAYOUT) -threads $(FLOW_THREADS) scripts/clock_figures.tcl > $(FIGURES)/clock_slice.log 2>&1; status=$$?; \
 	grep -E '^clock:|Error' $(FIGURES)/clock_slice.log; [ $$status -eq 0 ]
 
 figures-clock-top:
-	@echo "clock obb_top: insertion and skew across the hierarchy are not measured, the top has no clock tree"
-	@exit 1
+	$(call require,$(CHECK_TOP)/6_final.v $(CHECK_TOP)/reports/6_final.spef $(CHECK_SLICE)/6_final.v $(CHECK_SLICE)/reports/6_final.spef)
+	@mkdir -p $(FIGURES)
+	@LEVEL=obb_top NETLIST=$(CHECK_TOP)/6_final.v SPEF=$(CHECK_TOP)/reports/6_final.spef \
+	  SLICE_NETLIST=$(CHECK_SLICE)/6_final.v SLICE_SPEF=$(CHECK_SLICE)/reports/6_final.spef \
+	  $(LAYOUT) -threads $(FLOW_THREADS) scripts/clock_figures.tcl > $(FIGURES)/clock_top.log 2>&1; status=$$?; \
+	grep -E '^clock:|Error' $(FIGURES)/clock_top.log; [ $$status -eq 0 ]

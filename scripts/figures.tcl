@@ -29,7 +29,8 @@ proc figure {name value unit limit {compare max}} {
   }
 }
 
-# cells by threshold voltage; taps, fillers and decaps carry no logic
+# cells by threshold voltage; taps, fillers and decaps carry no logic, and fillers and decaps take
+# no area from the utilization
 set counts [dict create L 0 R 0 SL 0]
 set cell_area 0.0
 set macro_area 0.0
@@ -44,8 +45,9 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  if {[string match TAPCELL* [$master getName]]} continue
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     error "figures: cell [$inst getName] of [$master getName] has no threshold voltage"
   }
