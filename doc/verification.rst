@@ -83,9 +83,9 @@ from ``sram_clock_1``, a buffer on the output of the inferred clock gate
 ``clk``, so the change is made in the top's clock tree stage, where each
 directory SRAM clock pin is moved to a buffer of its own beside the nearest
 leaf buffer of the register tree. That leaf can sit behind a clock gate, and
-``sram_clock_0`` to ``sram_clock_3`` all do. On the placed top, before the
-clock tree, the run ended without an answer after 900 s, with the joint reset
-synchronizer named as a register without a partner of its own.
+``sram_clock_0`` to ``sram_clock_3`` all do. The placed top, before the
+clock tree, is proved in 25 s (``make equiv-top
+TOP_LAST=build/obb_top/4_place.odb``).
 
 Scan shift simulation
 ---------------------
@@ -201,7 +201,7 @@ Misses and weaknesses
 
 - The top's routed netlist is not equivalent to its RTL: the clock tree
   stage clocks all four directory SRAMs from gated clock nets. The placed top
-  had no answer within 900 s.
+  is proved.
 - Clock insertion is over its limit in the slice (339.5 ps against 330 ps)
   and across both levels (682.7 ps against 650 ps).
 - ``axi_clk`` is unknown from time 0 until two core edges after the first

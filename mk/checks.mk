@@ -1,7 +1,7 @@
 # the project's own checks beside the sign-off command: equivalence, scan shift, four-state reset
 # and the layout figures
 
-include tools/equiv.mk
+include tools/equiv.mk tools/gate_sim.mk
 
 CHECKS := $(BUILD)/checks
 CHECK_SLICE := $(BUILD)/obb_slice
@@ -90,7 +90,7 @@ $(SCAN_SIM)/cells/models.done: $(RVT_MODELS)
 
 define scan_shift
 	@start=$$(date +%s); \
-	$(SIM_FOUR_STATE) -nospecify $(3) tests/scan_shift_tb.sv $(2) $(RVT_MODELS) $(SCAN_SIM)/cells/*.v \
+	$(SIM_GATE) $(3) tests/scan_shift_tb.sv $(2) $(RVT_MODELS) $(SCAN_SIM)/cells/*.v \
 	  --top scan_shift_tb +chains=$(SCAN_SIM)/$(1)/chains.txt > $(SCAN_SIM)/$(1)/run.log 2>&1; status=$$?; \
 	grep -E '^chain .* wrong|^SCAN SHIFT' $(SCAN_SIM)/$(1)/run.log; \
 	echo "scan shift $(1): $$(( $$(date +%s) - start )) s"; \
