@@ -41,6 +41,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_GDS) $(SLICE_VIEWS)/obb_slice.lef
 $(TOP)/6_final.png: $(TOP)/6_final.def $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/picture.tcl
 	DEF=$< SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 || (tail -20 $(TOP)/logs/picture_final.log; exit 1)
 
+# stage databases stay for the ECO and for later looks, though only the final ones are asked for
+.SECONDARY: $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/6_1_route.odb $(TOP)/6_1_route.def $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def
+
 .PHONY: top-cts top-route top-eco top-finish top-gds
 top-cts: $(TOP)/5_cts.def
 top-route: $(TOP)/6_1_route.def

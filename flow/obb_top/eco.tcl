@@ -41,13 +41,15 @@ lassign [extract eco_before] setup_slack hold_slack
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_before_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_before_hold.rpt
 
-# A layout that meets both goes through unchanged, so the router is not run again for nothing.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts "eco: nothing misses"
-  write_stage $::env(OUT)
-  write_def $::env(DEF)
-} else {
-  # repair on the extracted wires, then the changed nets are routed again
+# A layout that meets both goes through unchanged, so the router is not run again for nothing. Each
+# round repairs on the extracted wires and routes the changed nets again.
+set round 0
+while {$setup_slack < 0 || $hold_slack < 0} {
+  if {$round == 2} {
+    puts [format "eco: still missing after %d rounds" $round]
+    break
+  }
+  incr round
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
@@ -67,13 +69,22 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     }
   }
   close $channel
-  puts "eco: $violations violations after detailed routing"
+  puts "eco: round $round, $violations violations after detailed routing"
 
   # the database and its DEF before extraction, which drops the router's patches
   write_stage $::env(OUT)
   write_def $::env(DEF)
-
-  extract eco_after
-  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup.rpt
-  report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold.rpt
+  set last_setup $setup_slack
+  lassign [extract eco_round_$round] setup_slack hold_slack
+  if {$setup_slack < 0 && $hold_slack >= 0 && $setup_slack < $last_setup + 1.0} {
+    puts "eco: round $round gained nothing on setup"
+    break
+  }
 }
+if {$round == 0} {
+  puts "eco: nothing misses"
+  write_stage $::env(OUT)
+  write_def $::env(DEF)
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold.rpt
