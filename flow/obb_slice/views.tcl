@@ -21,6 +21,13 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 read_db $::env(IN)
 
+# a routed slice is modelled with its built tree and its extracted wires
+set spef [file dirname $::env(IN)]/reports/[file rootname [file tail $::env(IN)]].spef
+set routed [file exists $spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # The model would count the slow driving cell of every input into its arcs, so the constraints are
 # read without set_driving_cell, with the port budgets taken in where the mode file sources them.
 proc without_drivers {sdc_file} {
@@ -43,7 +50,11 @@ puts -nonewline $channel [without_drivers $::env(SDC)]
 close $channel
 read_sdc $view_sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # the abstract once, beside the slow view
 if {$corner eq "ss"} {
