@@ -15,3 +15,10 @@ LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit
 
 # four-state simulation: sources, --top and plusargs follow
 SIM_FOUR_STATE = $(SIM_TOOL) sim
+
+# every tool of the team's flow must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
