@@ -35,5 +35,7 @@ EQUIV_JOB = sed -e "s|@TOP@|$(2)|" \
 # The checker refuses a path through a symbolic link and inputs in its working folder, so it runs
 # in the build folder's real path with its inputs in in/. Only exit 0 is a proof.
 EQUIV_RUN = cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-  grep -h 'Verdict' eqcheck.log run.log | tail -1; \
-  if [ $$status -ne 0 ]; then tail -5 run.log; echo "equivalence $(2): exit $$status"; exit 1; fi
+  grep -h 'Verdict' run.log | tail -1; \
+  if [ $$status -ne 0 ]; then \
+    grep -h -E 'Found difference for|diagnosis: suspect' run.log | head -6; echo "equivalence $(2): exit $$status"; exit 1; \
+  fi
