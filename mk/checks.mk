@@ -1,6 +1,3 @@
-# the project's own checks beside the sign-off command: equivalence, scan shift, four-state reset
-# and the layout figures
-
 include tools/equiv.mk tools/gate_sim.mk
 
 CHECKS := $(BUILD)/checks
@@ -15,30 +12,26 @@ SLICE_LAST_DEF ?= $(firstword $(wildcard $(CHECK_SLICE)/6_final.def) $(CHECK_SLI
 TOP_LAST_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.def) $(CHECK_TOP)/4_place.def)
 
 .PHONY: checks equiv equiv-slice equiv-top scan-sim scan-sim-slice scan-sim-top x-check figures figures-slice figures-top \
-  figures-clock figures-clock-slice figures-clock-top check-netlists
+  figures-clock figures-clock-slice figures-clock-top
 
 checks: equiv scan-sim x-check figures
 
 # inputs that must exist
 require = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 
-# netlists, written by the router from a database or taken as the flow wrote them
+# netlists, written by the router from a database or taken as the flow wrote them; each check
+# keeps its own copy, so that checks can run side by side
 
 define netlist_from
 	$(call require,$(1))
-	@mkdir -p $(CHECKS)/$(2)
+	@mkdir -p $(dir $(2))
 	@if [ "$(suffix $(1))" = .odb ]; then \
-	  IN=$(1) NETLIST=$(CHECKS)/$(2)/netlist.v $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/$(2)/netlist.log 2>&1 \
-	    || { tail -20 $(CHECKS)/$(2)/netlist.log; rm -f $(CHECKS)/$(2)/netlist.v; exit 1; }; \
+	  IN=$(1) NETLIST=$(2) $(LAYOUT) scripts/write_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; rm -f $(2); exit 1; }; \
 	else \
-	  cp $(1) $(CHECKS)/$(2)/netlist.v; \
+	  cp $(1) $(2); \
 	fi
-	@echo "netlist: $(CHECKS)/$(2)/netlist.v from $(1)"
+	@echo "netlist: $(2) from $(1)"
 endef
-
-check-netlists:
-	$(call netlist_from,$(SLICE_LAST),obb_slice)
-	$(call netlist_from,$(TOP_LAST),obb_top)
 
 # equivalence with scan held off and the scan outputs removed on both sides
 
@@ -48,17 +41,16 @@ define equivalence
 	@rm -rf $(EQUIV)/$(1)
 	@mkdir -p $(EQUIV)/$(1)/in
 	@$(call EQUIV_REFERENCE,$(1),$(2),$(3),$(EQUIV)/$(1)/in/ref.v) > $(EQUIV)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV)/$(1)/reference.log; exit 1; }
-	@tclsh scripts/remove_ports.tcl $(CHECKS)/$(1)/netlist.v $(EQUIV)/$(1)/in/net.v scan_out
+	@tclsh scripts/remove_ports.tcl $(CHECKS)/equiv/$(1).v $(EQUIV)/$(1)/in/net.v scan_out
 	@$(call EQUIV_HINTS,$(EQUIV)/$(1),$(1)) > $(EQUIV)/$(1)/hints.log 2>&1 || { tail -20 $(EQUIV)/$(1)/hints.log; exit 1; }
 	@$(call EQUIV_JOB,$(EQUIV)/$(1),$(1),$(2),$(4),$(5),$(6),$(7),$(8))
-	@echo "equivalence $(1): $(shell readlink -f $(CHECKS)/$(1)/netlist.v) against the RTL"
 	@start=$$(date +%s); $(call EQUIV_RUN,$(EQUIV)/$(1),$(1)); echo "equivalence $(1): proved in $$(( $$(date +%s) - start )) s"
 endef
 
 equiv: equiv-slice equiv-top
 
 equiv-slice:
-	$(call netlist_from,$(SLICE_LAST),obb_slice)
+	$(call netlist_from,$(SLICE_LAST),$(CHECKS)/equiv/obb_slice.v)
 	$(call equivalence,obb_slice,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib,,clk,scan_en:0,rst_n:0,2,golden_x:free)
 
 # The slice is a black box of the top. With test_mode held low the reset synchronizers' bypass
@@ -66,7 +58,7 @@ equiv-slice:
 # merge FIFO's read of its twelve entries is unknown past the end in the RTL, so an unknown of the
 # RTL may take any value, and registers without a reset may start in any state.
 equiv-top:
-	$(call netlist_from,$(TOP_LAST),obb_top)
+	$(call netlist_from,$(TOP_LAST),$(CHECKS)/equiv/obb_top.v)
 	$(call equivalence,obb_top,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib,--blackbox obb_slice,clk,scan_en:0 test_mode:0,rst_n:0 aresetn:0,8,golden_x:dont_care unset_registers:chosen_after_reset logic_that_cancels:allow control_rule:off)
 
 # scan shift through every chain of the last netlist, with the kit's cell models
@@ -100,19 +92,17 @@ endef
 scan-sim: scan-sim-slice scan-sim-top
 
 scan-sim-slice: $(SCAN_SIM)/cells/models.done
-	$(call netlist_from,$(SLICE_LAST),obb_slice)
-	@mkdir -p $(SCAN_SIM)/obb_slice
-	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_slice/netlist.v 8 > $(SCAN_SIM)/obb_slice/chains.txt
-	$(call scan_shift,obb_slice,$(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v,)
+	$(call netlist_from,$(SLICE_LAST),$(SCAN_SIM)/obb_slice/obb_slice.v)
+	tclsh scripts/scan_chains.tcl $(SCAN_SIM)/obb_slice/obb_slice.v 8 > $(SCAN_SIM)/obb_slice/chains.txt
+	$(call scan_shift,obb_slice,$(SCAN_SIM)/obb_slice/obb_slice.v $(CELL_MODELS)/fakeram_256x128.v,)
 
 # the top with the slice's own netlist in its four places
 scan-sim-top: $(SCAN_SIM)/cells/models.done
-	$(call netlist_from,$(SLICE_LAST),obb_slice)
-	$(call netlist_from,$(TOP_LAST),obb_top)
-	@mkdir -p $(SCAN_SIM)/obb_slice $(SCAN_SIM)/obb_top
-	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_slice/netlist.v 8 > $(SCAN_SIM)/obb_slice/chains.txt
-	tclsh scripts/scan_chains.tcl $(CHECKS)/obb_top/netlist.v 36 obb_slice $(SCAN_SIM)/obb_slice/chains.txt > $(SCAN_SIM)/obb_top/chains.txt
-	$(call scan_shift,obb_top,$(CHECKS)/obb_top/netlist.v $(CHECKS)/obb_slice/netlist.v $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram7_2048x39.v,-DTOP_LEVEL)
+	$(call netlist_from,$(SLICE_LAST),$(SCAN_SIM)/obb_top/obb_slice.v)
+	$(call netlist_from,$(TOP_LAST),$(SCAN_SIM)/obb_top/obb_top.v)
+	tclsh scripts/scan_chains.tcl $(SCAN_SIM)/obb_top/obb_slice.v 8 > $(SCAN_SIM)/obb_top/slice_chains.txt
+	tclsh scripts/scan_chains.tcl $(SCAN_SIM)/obb_top/obb_top.v 36 obb_slice $(SCAN_SIM)/obb_top/slice_chains.txt > $(SCAN_SIM)/obb_top/chains.txt
+	$(call scan_shift,obb_top,$(SCAN_SIM)/obb_top/obb_top.v $(SCAN_SIM)/obb_top/obb_slice.v $(CELL_MODELS)/fakeram_256x128.v $(CELL_MODELS)/fakeram7_2048x39.v,-DTOP_LEVEL)
 
 # four-state run of the top RTL from a joint reset at time zero
 
