@@ -26,14 +26,14 @@ other layout and sign-off runs:
 ==================== ======================= ================================== ========
 target               level                   result                             run time
 ==================== ======================= ================================== ========
-``equiv-slice``      ``obb_slice``           equivalent                         19 s
-``equiv-top``        ``obb_top``             not equivalent (fails)             2 min
-``scan-sim-slice``   ``obb_slice``           8 chains pass                      20 s
-``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     80 s
+``equiv-slice``      ``obb_slice``           equivalent                         10 s
+``equiv-top``        ``obb_top``             not equivalent (fails)             149 s
+``scan-sim-slice``   ``obb_slice``           8 chains pass                      17 s
+``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     88 s
 ``x-check``          ``obb_top`` RTL         pass, one weakness reported        1 s
-``figures-slice``    ``obb_slice``           pass                               5 s
-``figures-top``      ``obb_top``             pass                               10 s
-``figures-clock``    both                    insertion over its limit (fails)   10 s
+``figures-slice``    ``obb_slice``           pass                               13 s
+``figures-top``      ``obb_top``             pass                               32 s
+``figures-clock``    both                    insertion over its limit (fails)   11 s
 ==================== ======================= ================================== ========
 
 Each check was seen to fail once on a bad input made in the build folder:
@@ -59,7 +59,9 @@ by the router (``scripts/write_netlist.tcl``) without taps, fillers and
 decaps, or taken as the final stage wrote it. Scan is held off
 (``scan_en`` and ``test_mode`` at 0) and ``scan_out`` is taken off both sides,
 since the chains exist only in the netlist. Both resets are applied at the
-start, for 2 cycles in the slice and 8 in the top, and ``clk`` is the clock.
+start, for 2 cycles in the slice and 8 in the top. ``clk`` is the only clock
+input, and ``axi_clk`` is made from it by the divider's clock gate, which is
+the same cell on both sides.
 Macros are compared at their pins. Synthesis is repeated for its inner
 stages, which guide the search, and ``tools/equiv.mk`` holds the checker's
 settings. Only a proof passes.
@@ -75,7 +77,7 @@ the top because ``axi_clk`` is a gated clock. Glitches and clock crossings
 are therefore not checked, and the clock-domain check of the sign-off command
 covers the crossings.
 
-The slice's routed netlist is proved in 12 s. The top's routed netlist is
+The slice's routed netlist is proved in 6 s. The top's routed netlist is
 not equivalent. The difference is at the clock pin of the directory SRAM
 ``u_lookup0.u_way1.u_ram``, which the RTL clocks from ``clk`` and the netlist
 from ``sram_clock_1``, a buffer on the output of the inferred clock gate

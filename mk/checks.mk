@@ -38,6 +38,7 @@ endef
 EQUIV := $(realpath $(BUILD))/checks/equiv
 
 define equivalence
+	@test -d "$(realpath $(BUILD))" || { echo "no build folder"; exit 1; }
 	@rm -rf $(EQUIV)/$(1)
 	@mkdir -p $(EQUIV)/$(1)/in
 	@$(call EQUIV_REFERENCE,$(1),$(2),$(3),$(EQUIV)/$(1)/in/ref.v) > $(EQUIV)/$(1)/reference.log 2>&1 || { tail -20 $(EQUIV)/$(1)/reference.log; exit 1; }
