@@ -21,10 +21,9 @@ set over {}
 proc um {value} {
   expr {$value / double($::dbu)}
 }
-proc figure {name value unit limit {compare max}} {
-  set miss [expr {$compare eq "max" ? $value > $limit : $value < $limit}]
-  puts [format "figure: %-28s %10.2f %-3s limit %s %.2f%s" $name $value $unit $compare $limit [expr {$miss ? "  OVER" : ""}]]
-  if {$miss} {
+proc figure {name value unit limit} {
+  puts [format "figure: %-28s %10.2f %-3s limit %.2f%s" $name $value $unit $limit [expr {$value > $limit ? "  OVER" : ""}]]
+  if {$value > $limit} {
     lappend ::over $name
   }
 }
@@ -34,12 +33,14 @@ proc figure {name value unit limit {compare max}} {
 set counts [dict create L 0 R 0 SL 0]
 set cell_area 0.0
 set macro_area 0.0
+set macro_count 0
 set blocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    incr macro_count
     if {[$master getName] eq "obb_slice"} {
       lappend blocks $inst
     }
@@ -109,12 +110,6 @@ if {$level eq "obb_slice"} {
   close $channel
   if {!$found} {
     error "figures: no macro area in the Liberty file"
-  }
-  set macro_count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      incr macro_count
-    }
   }
   set synth_cell_area [expr {$synth_area - $macro_count * $macro_liberty_area}]
   figure "utilization at the outline" [expr {100.0 * ($synth_cell_area + $macro_area) / $core_area}] % 63.0

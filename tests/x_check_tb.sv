@@ -237,7 +237,8 @@ module x_check_tb;
              joint_release_ns, armed_ns, samples_after);
     $display("%18s %14s %14s %18s", "output", "unknown before", "unknown after", "last unknown (ns)");
     for (int i = 0; i < CONTROLS; i++) begin
-      $display("%18s %14d %14d %18.2f", names[i], unknown_before[i], unknown_after[i], last_unknown_ns[i]);
+      $display("%18s %14d %14d %18s", names[i], unknown_before[i], unknown_after[i],
+               last_unknown_ns[i] < 0.0 ? "never" : $sformatf("%0.2f", last_unknown_ns[i]));
       failures += unknown_after[i];
     end
     if (samples_after < 2000) begin
