@@ -48,6 +48,7 @@ scan shift      slice netlist with the scan enable of one flop of     chain 7: 1
 four-state run  RTL copy with the reset of the AXI write response     ``s_axi_bvalid`` unknown at 16.8 ns
                 valid removed
 figures         top DEF with ``u_slice_ne`` moved 10 um north         channel 16.48 um, over 12 um
+clock figures   the routed layouts themselves                         insertion over its limit
 =============== ===================================================== =====================================
 
 Equivalence
