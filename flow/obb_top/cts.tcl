@@ -196,8 +196,32 @@ while 1 {
   }
   incr delays
 }
-detailed_placement
 puts [format "cts: %d delay buffers, slices and registers %.1f ps apart" $delays $difference]
+
+# The AXI master runs on axi_clk_out, and the AXI ports are timed from that pin. The port leaves the
+# divider's gate ahead of the axi_clk tree, so buffers before the port bring it to the mean arrival
+# at the AXI registers, which then share one edge with the master.
+set forward_port [$block findBTerm axi_clk_out]
+set forward_box [$forward_port getBBox]
+set forward_x [expr {([$forward_box xMin] + [$forward_box xMax]) / 2.0 / $dbu}]
+set forwards 0
+while 1 {
+  estimate_parasitics -placement
+  set axi_arrivals [lmap pin [all_registers -clock_pins -clock axi_clk] {get_property $pin arrival_max_rise}]
+  set axi_mean [expr {[tcl::mathop::+ {*}$axi_arrivals] / [llength $axi_arrivals]}]
+  set forward_difference [expr {$axi_mean - [get_property [get_ports axi_clk_out] arrival_max_rise]}]
+  if {$forward_difference <= $tolerance} break
+  if {$forwards >= 8} {
+    puts [format "cts: axi_clk_out still %.1f ps ahead of its registers after %d buffers" $forward_difference $forwards]
+    break
+  }
+  set output [clock_buffer BUFx12_ASAP7_75t_L clock_forward_$forwards [$forward_port getNet] $forward_x 3.0]
+  $forward_port disconnect
+  $forward_port connect $output
+  incr forwards
+}
+puts [format "cts: %d buffers before axi_clk_out, %.1f ps from the mean of its registers" $forwards $forward_difference]
+detailed_placement
 
 # insertion and skew across both levels at SS
 estimate_parasitics -placement
@@ -211,28 +235,6 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 
-# Quote inputs are timed from the mean register arrival, and the derates spread the long tree by
-# 60 ps or more, so a port whose ingress register is clocked late can miss hold where its register's
-# D pin is shared with setup-critical paths. A delay buffer on the last gate's input from the port
-# side cures it without slowing the port's other loads.
-set port_fixes 0
-for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
-  set loads {}
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    if {![$start is_top_level_port]} continue
-    dict set loads [get_full_name [get_property [lindex [get_property $path points] end-2] pin]] 1
-  }
-  if {[dict size $loads] == 0} break
-  foreach load [dict keys $loads] {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load] -buffer_name port_hold \
-      -net_name port_hold
-    incr port_fixes
-  }
-  estimate_parasitics -placement
-}
-puts "cts: $port_fixes delay buffers on quote port loads for hold"
 detailed_placement
 check_placement
 

@@ -45,7 +45,7 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 # round repairs on the extracted wires and routes the changed nets again.
 set round 0
 while {$setup_slack < 0 || $hold_slack < 0} {
-  if {$round == 2} {
+  if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
     break
   }
