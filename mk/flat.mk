@@ -1,0 +1,69 @@
+# flat timing of both routed levels, and the slice port budgets against it
+
+FLAT := $(BUILD)/flat
+FLAT_SLICE_NETLIST ?= $(SLICE)/6_final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/reports/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/reports/6_final.spef
+FLAT_CONSTRAINTS ?= constraints
+PENDING ?= signoff/pending
+
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+FLAT_KEYS := flat_setup_func_ss flat_hold_func_ff flat_setup_shift_ss flat_hold_shift_ff \
+  flat_insertion_core flat_insertion_axi flat_skew_core flat_skew_axi flat_insertion_slice_pin
+
+.PHONY: flat-timing flat-check budget-table
+
+# The inputs are copied first, so that all four sessions time the same layouts while the levels'
+# flows go on writing theirs.
+flat-timing:
+	@for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
+	  test -f $$file || { echo "flat: missing $$file"; exit 1; }; \
+	done
+	@rm -rf $(FLAT)/inputs $(FLAT)/reports $(FLAT)/logs
+	@mkdir -p $(FLAT)/inputs $(FLAT)/reports $(FLAT)/logs
+	@cp $(FLAT_SLICE_NETLIST) $(FLAT)/inputs/obb_slice.v
+	@cp $(FLAT_SLICE_SPEF) $(FLAT)/inputs/obb_slice.spef
+	@cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/obb_top.v
+	@cp $(FLAT_TOP_SPEF) $(FLAT)/inputs/obb_top.spef
+	@{ echo "started $$(date -u '+%Y-%m-%d %H:%M') UTC"; \
+	  echo "commit $$(git rev-parse --short HEAD)"; \
+	  echo "changed since the commit: $$(git status --porcelain -- flow/flat_timing.tcl $(FLAT_CONSTRAINTS) | awk '{print $$2}' | tr '\n' ' ')"; \
+	  for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
+	    echo "input $$file $$(date -u -r $$file '+%Y-%m-%d %H:%M') $$(md5sum < $$file | cut -c1-12)"; \
+	  done; } > $(FLAT)/run.txt
+	@start=$$(date +%s); failed=0; \
+	for run in $(FLAT_RUNS); do \
+	  MODE=$${run%_*} CORNER=$${run#*_} CONSTRAINTS=$(FLAT_CONSTRAINTS) REPORTS=$(FLAT)/reports \
+	  SLICE_NETLIST=$(FLAT)/inputs/obb_slice.v SLICE_SPEF=$(FLAT)/inputs/obb_slice.spef \
+	  TOP_NETLIST=$(FLAT)/inputs/obb_top.v TOP_SPEF=$(FLAT)/inputs/obb_top.spef \
+	    $(LAYOUT) -threads $(FLOW_THREADS) flow/flat_timing.tcl > $(FLAT)/logs/$$run.log 2>&1 || failed=1; \
+	  grep -E '^(flat:|Error)' $(FLAT)/logs/$$run.log; \
+	done; \
+	echo "flat: four sessions in $$(( $$(date +%s) - start )) s" | tee -a $(FLAT)/run.txt; \
+	$(MAKE) --no-print-directory flat-check FLAT=$(FLAT) PENDING=$(PENDING) && [ $$failed -eq 0 ]
+
+# every figure must be there, and a miss must be listed in the pending file
+flat-check:
+	@listed=" $$(test ! -f $(PENDING) || awk '!/^[[:space:]]*#/ && NF {print $$1}' $(PENDING) | tr '\n' ' ') "; \
+	cat $(addprefix $(FLAT)/reports/summary_,$(addsuffix .txt,$(FLAT_RUNS))) > $(FLAT)/summary.txt || exit 1; \
+	failed=0; open=0; \
+	for key in $(FLAT_KEYS); do \
+	  line=$$(grep -E " $$key$$" $(FLAT)/summary.txt); \
+	  if [ $$(grep -cE " $$key$$" $(FLAT)/summary.txt) -ne 1 ]; then \
+	    echo "flat: $$key not measured"; failed=1; \
+	  elif [ "$$(echo "$$line" | awk '{print $$(NF-1)}')" = met ]; then \
+	    :; \
+	  elif [[ "$$listed" == *" $$key "* ]]; then \
+	    echo "flat: $$key misses and is listed in $(PENDING)"; open=1; \
+	  else \
+	    echo "flat: $$key misses and is not listed in $(PENDING)"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
+	if [ $$open -ne 0 ]; then echo "FLAT TIMING OPEN"; else echo "FLAT TIMING PASS"; fi
+
+# the generated tables of the budget document, from the last flat run
+budget-table:
+	@test -f $(FLAT)/reports/ports_func_ss.txt || { echo "budget table: no flat run in $(FLAT)"; exit 1; }
+	tclsh scripts/budget_table.tcl $(FLAT)/reports/ports_func_ss.txt $(FLAT_CONSTRAINTS)/obb_slice.ports.sdc $(FLAT)/run.txt doc/budgets.rst
