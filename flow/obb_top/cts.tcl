@@ -22,8 +22,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# The platform's clock wire value is an average over all layers; the trunk and the tree are routed
-# on M4 to M7 and their long wires sit on M5.
+# The platform's clock wire value averages all layers, while the tree's long wires sit on M5.
 set_wire_rc -clock -layer M5
 source flow/obb_top/clock.tcl
 
@@ -52,13 +51,6 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -max_s
   -sink_clustering_size 24 -sink_clustering_max_diameter 50
 
 set clock_net [[$block findBTerm clk] getNet]
-set register_roots [lmap iterm [$clock_net getITerms] {$iterm getInst}]
-puts "cts: register tree from [llength $register_roots] root cells"
-
-proc place_cell {inst x y} {
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-}
 
 proc clock_buffer {master name input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -66,12 +58,13 @@ proc clock_buffer {master name input x y} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
-  place_cell $inst $x $y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
   return $net
 }
 
 # The buffer takes the listed load pins of the net on a net of its own, which delays them by one
-# stage. It stands beside the net's driver.
+# stage.
 proc delay_loads {net loads master name x y} {
   set output [clock_buffer $master $name $net $x $y]
   foreach iterm $loads {
@@ -234,7 +227,6 @@ report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
-
 detailed_placement
 check_placement
 

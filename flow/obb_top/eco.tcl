@@ -75,9 +75,10 @@ while {$setup_slack < 0 || $hold_slack < 0} {
   write_stage $::env(OUT)
   write_def $::env(DEF)
   set last_setup $setup_slack
+  set last_hold $hold_slack
   lassign [extract eco_round_$round] setup_slack hold_slack
-  if {$setup_slack < 0 && $hold_slack >= 0 && $setup_slack < $last_setup + 1.0} {
-    puts "eco: round $round gained nothing on setup"
+  if {$setup_slack < $last_setup + 1.0 && $hold_slack < $last_hold + 1.0} {
+    puts "eco: round $round gained nothing"
     break
   }
 }
