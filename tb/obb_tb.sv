@@ -1250,6 +1250,9 @@ module obb_tb;
     bit [31:0] stash_id;
     bit [31:0] way1_id;
     bit [31:0] script [$];
+    bit [31:0] bids [$];
+    bit [31:0] asks [$];
+    bit [31:0] sizes [$];
     int steps;
 
     message = model.check_mix();
@@ -1309,6 +1312,41 @@ module obb_tb;
     script = {script, 0, 0, 200, 0,   0, 0, 201, 0,   0, 0, 240, 0,   0, 0, 250, 0,
                       32'hFFFF_FFFF, 3, 1, 4,   103, 0, 1, 6,   32'hFFFF_FFFF, 0, 32'hFFFF_FFFF, 2,
                       1, 5, 32'hFFFF_FFFE, 1,   0, 0, 1, 0,   1, 0, 32'hFFFF_FFFF, 0,   0, 0, 32'hFFFF_FFFE, 0};
+
+    // wide prices and sizes in a full ladder, each level deleted from the top so that every value passes
+    // level 0, then prices that differ from a level only in bit 31; the second round complements the
+    // random bits at every level and sets bit 31 in the ladder instead of the quotes
+    for (int k = 0; k < LEVELS; k++) begin
+      bids.push_back(model.random32() & 32'h07FF_FFFF);
+      asks.push_back(model.random32() & 32'h07FF_FFFF);
+      sizes.push_back(model.random32());
+    end
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] bid_level [$];
+      bit [31:0] ask_level [$];
+      bit [31:0] size_level [$];
+      bit [31:0] flip;
+      flip = round ? 32'h8000_0000 : 32'h0;
+      for (int k = 0; k < LEVELS; k++) begin
+        bid_level.push_back(flip | 32'(LEVELS - k) << 27 | (round ? ~bids[k] & 32'h07FF_FFFF : bids[k]));
+        ask_level.push_back(flip | 32'(k + 1) << 27 | (round ? ~asks[k] & 32'h07FF_FFFF : asks[k]));
+        size_level.push_back((round ? ~sizes[k] : sizes[k]) | 32'h1);
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < LEVELS; k++) begin
+          script = {script, bid_level[k], size_level[k], ask_level[k], size_level[LEVELS - 1 - k]};
+        end
+        if (pass == 1) begin
+          for (int k = 0; k < LEVELS; k++) begin
+            script = {script, bid_level[k] ^ 32'h8000_0000, 7, ask_level[k] ^ 32'h8000_0000, 7,
+                              bid_level[k] ^ 32'h8000_0000, 0, ask_level[k] ^ 32'h8000_0000, 0};
+          end
+        end
+        for (int k = 0; k < LEVELS; k++) begin
+          script = {script, bid_level[k], 0, ask_level[k], 0};
+        end
+      end
+    end
     steps = script.size() / 4;
     for (int step = 0; step < steps; step++) begin
       for (int i = 0; i + 1 < ids.size(); i += 2) begin
