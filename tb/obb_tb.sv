@@ -223,7 +223,7 @@ module obb_tb;
   read_t read_requests [$];
   write_t write_log [$];
   read_t read_log [$];
-  bit write_taken [int];
+  longint write_taken [int];
   bit [31:0] posted_id = 0;
   bit [31:0] posted_entry = 0;
   bit posted_known = 1'b0;
@@ -234,6 +234,7 @@ module obb_tb;
   int read_serial = 0;
   bit [1:0] write_resp [int];
   bit [33:0] read_result [int];
+  longint read_cycle [int];
   bit [31:0] shadow_id = 0;
   realtime axi_drive_time = -1.0;
   int axi_edges = 0;
@@ -685,6 +686,7 @@ module obb_tb;
     end
     entry = read_log.pop_front();
     read_result[entry.serial] = {rresp_sample, rdata_sample};
+    read_cycle[entry.serial] = cycle;
   endfunction
 
   always @(posedge axi_clk_out) begin
@@ -779,7 +781,7 @@ module obb_tb;
         end
         if (address_done && data_done) begin
           write_log.push_back(request);
-          write_taken[request.serial] = 1'b1;
+          write_taken[request.serial] = cycle;
           if (request.addr[11:2] == DIR_ID[11:2]) begin
             for (int b = 0; b < 4; b++) begin
               if (request.strb[b]) shadow_id[8*b +: 8] = request.data[8*b +: 8];
@@ -1605,6 +1607,120 @@ module obb_tb;
     add_active(id, new_slice, new_row);
   endtask
 
+  // STATUS read back to back until drained shows; gives the cycle of the answer that showed it
+  task automatic wait_drained(input int limit, output longint answer_cycle);
+    int serials [$];
+    int serial;
+    int reads;
+    bit [33:0] result;
+    answer_cycle = -1;
+    reads = 0;
+    while (answer_cycle < 0 && reads < limit) begin
+      while (serials.size() < 4) serials.push_back(post_read(STATUS));
+      serial = serials.pop_front();
+      while (!read_result.exists(serial)) @(axi_edge);
+      result = read_result[serial];
+      if (result[33:32] != OKAY) fail($sformatf("STATUS read answered %0d", result[33:32]));
+      if (result[33:32] == OKAY && result[STATUS_DRAINED]) answer_cycle = read_cycle[serial];
+      reads++;
+    end
+    if (answer_cycle < 0) fail("drained never rose");
+    foreach (serials[i]) begin
+      while (!read_result.exists(serials[i])) @(axi_edge);
+    end
+  endtask
+
+  // a quote that changes the best bid size, so that every one sends a record
+  function automatic quote_t best_size_quote(bit [31:0] id, int step);
+    return side_quote(id, 32'hFFFF_FF00, 32'(1 + step % 2), 0, 0);
+  endfunction
+
+  // a commit with clear row and drain while the row's group has a backlog and the slice's other group is
+  // idle, so that a marker on the wrong group drains too early; it either unsubscribes the row's series or
+  // writes no entry, with DIR_ID naming a series of the idle group
+  task automatic clear_and_drain(input bit [1:0] slice, input int group, input bit unsubscribe);
+    bit [31:0] id;
+    bit [31:0] busy [$];
+    bit [31:0] other [$];
+    bit [1:0] found_slice;
+    bit [8:0] row;
+    bit [1:0] resp;
+    commit_t commit;
+    int serial;
+    longint owed_sent_cycle;
+    longint drained_cycle;
+    int other_group;
+    mode = MODE_IDLE;
+    wait_directed(400);
+    cycles(40);
+    id = group_series[slice * 2 + group][0];
+    void'(model.lookup(id, found_slice, row));
+    foreach (group_series[slice * 2 + group][i]) begin
+      if (i > 0) busy.push_back(group_series[slice * 2 + group][i]);
+    end
+    other_group = ((slice + 1) % 4) * 2 + (1 - group);
+    foreach (group_series[other_group][i]) other.push_back(group_series[other_group][i]);
+
+    // a ladder to clear
+    push_one(0, side_quote(id, 1040, 6, 1980, 6));
+    wait_directed(200);
+    cycles(20);
+
+    // both streams every cycle, stream 0 on the group and stream 1 on the other group parity
+    for (int c = 0; c < 160; c++) begin
+      push_pair(1'b1, best_size_quote(busy[c % busy.size()], c / busy.size()), 1'b1,
+                best_size_quote(other[c % other.size()], c / other.size()));
+    end
+    cycles(60);
+    if (unsubscribe) begin
+      drop_active(id);
+      if (!model.plan_remove(id, 1'b1)) fail("series to unsubscribe not in the plan");
+      commit = model.plan_ops.pop_front();
+      commit.clear_row = 1'b1;
+    end else begin
+      commit = model.make_commit(PLACE_NONE, 3'h0, group_series[slice * 2 + 1 - group][0], 1'b1, slice, row, 1'b1,
+                                 1'b1);
+    end
+    write_ok(DIR_ID, commit.id);
+    write_ok(DIR_ENTRY, {20'h0, commit.row, commit.slice, commit.valid});
+    posted_known = 1'b1;
+
+    // no quotes behind the commit, so that every record ahead of the marker is counted
+    for (int s = 0; s < 2; s++) begin
+      while (directed[s].size() > 1) void'(directed[s].pop_back());
+    end
+    serial = post_commit(commit);
+    wait_taken(serial);
+
+    // records owed ahead of the marker
+    owed_sent_cycle = -1;
+    fork
+      begin
+        while (model.outstanding_before(slice, 1'(group), write_taken[serial] + 1) != 0) @(sampled);
+        owed_sent_cycle = cycle;
+      end
+    join_none
+    wait_write(serial, resp);
+    if (resp != OKAY) fail("clear row and drain answered an error");
+    wait_drained(400, drained_cycle);
+    if (owed_sent_cycle < 0 || owed_sent_cycle > drained_cycle) begin
+      fail($sformatf("drained at cycle %0d with records of slice %0d group %0d owed until cycle %0d", drained_cycle,
+                     slice, group, owed_sent_cycle < 0 ? cycle : owed_sent_cycle));
+    end
+    wait_directed(2000);
+
+    // the first record after the clear shows an empty ladder
+    if (unsubscribe) begin
+      if (!model.plan_place(id, slice, row, 1'b0)) fail("no place for the series again");
+      run_plan(1'b1);
+      add_active(id, slice, row);
+    end
+    push_one(0, side_quote(id, 1001, 3, 0, 0));
+    wait_directed(200);
+    cycles(40);
+    mode = MODE_RANDOM;
+  endtask
+
   task automatic test_row_reuse();
     start_run(16);
     subscribe(8, 1'b0);
@@ -1636,6 +1752,11 @@ module obb_tb;
       wait_directed(200);
       focus_percent = 0;
       cycles(100);
+    end
+
+    // clear row and drain in one commit, on each slice and group
+    for (int n = 0; n < 8; n++) begin
+      clear_and_drain(2'(n % 4), (n + n / 4) % 2, n < 4);
     end
     end_run();
   endtask
