@@ -1806,6 +1806,19 @@ module obb_tb;
     mode = MODE_RANDOM;
     same_percent = 20;
 
+    // one series on both streams in every cycle while commits take lookup slots
+    focus_series = active[model.random_below(active.size())];
+    focus_percent = 100;
+    for (int n = 0; n < 8; n++) begin
+      id = new_series();
+      row = free_row(2'(n % 4), n % 2);
+      if (!model.plan_place(id, 2'(n % 4), row, 1'b1)) fail("no place");
+      run_plan(1'b1);
+      add_active(id, 2'(n % 4), row);
+      cycles(n * 3);
+    end
+    focus_percent = 0;
+
     // a commit against quotes on its own series in flight
     for (int n = 0; n < 4; n++) begin
       bit [1:0] slice;
@@ -2059,6 +2072,27 @@ module obb_tb;
       cycles(20);
       if (model.misses[0] != 1) fail($sformatf("series committed before the core reset hit after the sweep (offset %0d)",
                                          offset));
+    end
+
+    // the core reset in each cycle of a quote's passage
+    for (int offset = 0; offset < 18; offset++) begin
+      subscribe(1, 1'b0);
+      push_pair(1'b1, side_quote(active[0], 500, 1, 0, 0), 1'b1, side_quote(active[1], 0, 0, 600, 1));
+      wait_directed(100);
+      cycles(offset);
+      core_reset_pulse();
+      wait_ready(6000);
+    end
+
+    // the core reset while quotes wait for a full queue
+    for (int offset = 0; offset < 4; offset++) begin
+      subscribe(2, 1'b0);
+      mode = MODE_HOT;
+      hot_slice = offset;
+      cycles(150 + offset);
+      core_reset_pulse();
+      mode = MODE_IDLE;
+      wait_ready(6000);
     end
     subscribe(4, 1'b0);
     mode = MODE_RANDOM;
