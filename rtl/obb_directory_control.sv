@@ -45,7 +45,8 @@ module obb_directory_control #(
   output logic [1:0]      lane_marker,
   output logic [1:0]      lane_slice,
   output logic [8:0]      lane_row,
-  output logic            slice_clear
+  output logic            slice_clear,
+  input  logic         checks_on
 );
 
   // Settle covers an entry issued just before its credit came back, ignore
@@ -369,7 +370,7 @@ module obb_directory_control #(
 
   // stage 3 never holds, so the steer queues always take it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int s = 0; s < 4; s++) begin
         assert (steer_base[s] <= 5'(STEER_DEPTH));
       end

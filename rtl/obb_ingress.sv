@@ -16,7 +16,8 @@ module obb_ingress #(
   output logic [1:0]   head_quote_valid,
   output logic [WIDTH-1:0] head_data0,
   output logic [WIDTH-1:0] head_data1,
-  output logic [1:0]   occupancy
+  output logic [1:0]   occupancy,
+  input  logic         checks_on
 );
 
   logic         ready_q;
@@ -106,7 +107,7 @@ module obb_ingress #(
 
   // a pop always finds a head, and an accepted pair always finds room
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!pop || head_valid);
       assert (!accept || !(head_valid && tail_valid));
     end

@@ -17,7 +17,8 @@ module obb_lookup (
   output logic [1:0]   result_slice,
   output logic [8:0]   result_row,
   output logic [207:0] result_data,
-  output logic         missed
+  output logic         missed,
+  input  logic         checks_on
 );
 
   // hash of the head quote
@@ -161,7 +162,7 @@ module obb_lookup (
 
   // a slot is either a lookup or a directory write
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(lookup_enable && (write_enable != 2'b00)));
     end
   end

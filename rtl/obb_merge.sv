@@ -13,7 +13,8 @@ module obb_merge #(
   output logic             tob1_valid,
   output logic [207:0]     tob1_data,
   output logic [1:0]       record_sent,
-  output logic [1:0]       marker_left
+  output logic [1:0]       marker_left,
+  input  logic         checks_on
 );
 
   localparam int HOLD_LEVEL = DEPTH - HOLD_RESERVE;
@@ -67,7 +68,7 @@ module obb_merge #(
 
     // the hold reserve keeps every FIFO from overflowing
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(count_q == 5'(DEPTH) && push && !pop));
       end
     end

@@ -21,7 +21,8 @@ module obb_steer_queue #(
   output logic [8:0]   lane_row,
   output logic [207:0] lane_data,
   output logic [3:0]   occupancy,
-  output logic         idle
+  output logic         idle,
+  input  logic         checks_on
 );
 
   localparam int ENTRY_WIDTH = 219;
@@ -155,7 +156,7 @@ module obb_steer_queue #(
 
   // queue never overflows, credits stay within their range
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ({1'b0, count_q} + {1'b0, push_count} <= 5'(DEPTH));
       for (int g = 0; g < 2; g++) begin
         assert (credit_q[g] <= 3'(CREDITS));

@@ -74,6 +74,12 @@ module obb_top (
     core_rst_n_q <= core_rst_n_sync;
   end
 
+  // The RTL's assertions judge invariants that a random start state breaks before the reset has
+  // acted, so they wait until the raw reset and its synchronized copy have both been seen released.
+  logic checks_on;
+
+  assign checks_on = rst_n & core_rst_n_q;
+
   // AXI slave and counters
   logic        cmd_valid;
   logic        cmd_book_clear;
@@ -216,7 +222,8 @@ module obb_top (
     .head_quote_valid(head_quote_valid),
     .head_data0({head_first_round[0], head_data0}),
     .head_data1({head_first_round[1], head_data1}),
-    .occupancy(ingress_occupancy)
+    .occupancy(ingress_occupancy),
+    .checks_on(checks_on)
   );
 
   assign qin0_ready = qin_ready;
@@ -295,7 +302,8 @@ module obb_top (
     .lane_marker(commit_lane_marker),
     .lane_slice(commit_lane_slice),
     .lane_row(commit_lane_row),
-    .slice_clear(slice_clear)
+    .slice_clear(slice_clear),
+    .checks_on(checks_on)
   );
 
   // directory copies, one per stream
@@ -318,7 +326,8 @@ module obb_top (
     .result_slice(result_slice[0]),
     .result_row(result_row[0]),
     .result_data(result_data0),
-    .missed(quote_missed[0])
+    .missed(quote_missed[0]),
+    .checks_on(checks_on)
   );
 
   obb_lookup u_lookup1 (
@@ -340,7 +349,8 @@ module obb_top (
     .result_slice(result_slice[1]),
     .result_row(result_row[1]),
     .result_data(result_data1),
-    .missed(quote_missed[1])
+    .missed(quote_missed[1]),
+    .checks_on(checks_on)
   );
 
   // stage 3 slots, a commit's lane entries or the looked-up quotes
@@ -390,7 +400,8 @@ module obb_top (
       .lane_row(lane_row[s]),
       .lane_data(lane_data[s]),
       .occupancy(steer_occupancy[s]),
-      .idle(steer_idle[s])
+      .idle(steer_idle[s]),
+      .checks_on(checks_on)
     );
   end
 
@@ -415,7 +426,8 @@ module obb_top (
     .tob1_valid(tob1_valid),
     .tob1_data(tob1_data),
     .record_sent(record_sent),
-    .marker_left(marker_left)
+    .marker_left(marker_left),
+    .checks_on(checks_on)
   );
 
   // south slices
