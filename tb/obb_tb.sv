@@ -1655,11 +1655,11 @@ module obb_tb;
     cycles(40);
     id = group_series[slice * 2 + group][0];
     void'(model.lookup(id, found_slice, row));
-    foreach (group_series[slice * 2 + group][i]) begin
-      if (i > 0) busy.push_back(group_series[slice * 2 + group][i]);
+    for (int i = 1; i < group_series[slice * 2 + group].size(); i++) begin
+      busy.push_back(group_series[slice * 2 + group][i]);
     end
     other_group = ((slice + 1) % 4) * 2 + (1 - group);
-    foreach (group_series[other_group][i]) other.push_back(group_series[other_group][i]);
+    other = group_series[other_group];
 
     // a ladder to clear
     push_one(0, side_quote(id, 1040, 6, 1980, 6));
@@ -2271,6 +2271,15 @@ module obb_tb;
     read_expect(STATUS, 32'h1F, 32'h8);
     subscribe(4, 1'b0);
     cycles(300);
+
+    // test_mode high changes nothing while the resets are released, and lets a joint reset through
+    test_mode = 1'b1;
+    cycles(200);
+    pulse_reset(1'b1, 1'b1, 8);
+    wait_ready(6000);
+    test_mode = 1'b0;
+    subscribe(4, 1'b0);
+    cycles(200);
     book_clear_once();
     end_run();
   endtask
