@@ -1,31 +1,32 @@
 # top back end: clock tree, routing, ECO and the final layout
 
 TOP_BACK_VIEWS := $(TOP_VIEWS) SLICE_LIB_FF=$(SLICE_VIEWS)/obb_slice_ff.lib
+TOP_BACK_LIBS := $(SLICE_VIEWS)/obb_slice_ss.lib $(SLICE_VIEWS)/obb_slice_ff.lib
 TOP_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 SLICE_GDS := $(SLICE)/6_final.gds
 
-$(TOP)/5_cts.hash: $(TOP)/4_place.odb $(SLICE_VIEWS)/obb_slice_ff.lib $(TOP_FLOW) flow/obb_top/cts.tcl FORCE
+$(TOP)/5_cts.hash: $(TOP)/4_place.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/cts.tcl flow/obb_top/clock.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_cts.odb $(TOP)/5_cts.def &: $(TOP)/5_cts.hash
 	IN=$(TOP)/4_place.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/5_cts.odb DEF=$(TOP)/5_cts.def REPORTS=$(TOP)/reports $(TOP_STAGE) flow/obb_top/cts.tcl > $(TOP)/logs/5_cts.log 2>&1 || (tail -20 $(TOP)/logs/5_cts.log; exit 1)
 	@grep -E '^(cts:|clock:|worst slack|tns)' $(TOP)/logs/5_cts.log
 
-$(TOP)/6_1_route.hash: $(TOP)/5_cts.odb $(TOP_FLOW) flow/obb_top/route.tcl FORCE
+$(TOP)/6_1_route.hash: $(TOP)/5_cts.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/route.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_1_route.odb $(TOP)/6_1_route.def &: $(TOP)/6_1_route.hash
 	IN=$(TOP)/5_cts.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_1_route.odb DEF=$(TOP)/6_1_route.def REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/route.tcl > $(TOP)/logs/6_1_route.log 2>&1 || (tail -20 $(TOP)/logs/6_1_route.log; exit 1)
 	@grep -E '^(route:|worst slack|tns)' $(TOP)/logs/6_1_route.log
 
-$(TOP)/6_2_eco.hash: $(TOP)/6_1_route.odb $(TOP_FLOW) flow/obb_top/eco.tcl FORCE
+$(TOP)/6_2_eco.hash: $(TOP)/6_1_route.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/eco.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def &: $(TOP)/6_2_eco.hash
 	IN=$(TOP)/6_1_route.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_2_eco.odb DEF=$(TOP)/6_2_eco.def REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/eco.tcl > $(TOP)/logs/6_2_eco.log 2>&1 || (tail -20 $(TOP)/logs/6_2_eco.log; exit 1)
 	@grep -E '^(eco:|worst slack|tns)' $(TOP)/logs/6_2_eco.log
 
-$(TOP)/6_final.hash: $(TOP)/6_2_eco.odb $(TOP_FLOW) flow/obb_top/finish.tcl FORCE
+$(TOP)/6_final.hash: $(TOP)/6_2_eco.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/finish.tcl flow/obb_top/clock.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.hash

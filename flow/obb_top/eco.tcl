@@ -42,8 +42,11 @@ report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_before_hold.rpt
 
 # A layout that meets both goes through unchanged, so the router is not run again for nothing. Each
-# round repairs on the extracted wires and routes the changed nets again.
+# round repairs on the extracted wires and routes the changed nets again. A round can also lose a
+# little, so every round is written and the best one, by the worse of setup and hold, is kept.
 set round 0
+set best_round 0
+set best_slack -1e9
 while {$setup_slack < 0 || $hold_slack < 0} {
   if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
@@ -59,10 +62,10 @@ while {$setup_slack < 0 || $hold_slack < 0} {
   global_route -end_incremental
 
   # A patch that the router cannot close in 30 minutes stops the stage.
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
-    -droute_time_limit 1800 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $top_routing_layer -droute_time_limit 1800 -verbose 1
   set violations 0
-  set channel [open $report_dir/eco_drc.rpt]
+  set channel [open $report_dir/eco_drc_$round.rpt]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*violation type} $line]} {
       incr violations
@@ -72,20 +75,34 @@ while {$setup_slack < 0 || $hold_slack < 0} {
   puts "eco: round $round, $violations violations after detailed routing"
 
   # the database and its DEF before extraction, which drops the router's patches
-  write_stage $::env(OUT)
-  write_def $::env(DEF)
+  write_stage $::env(OUT).round_$round
+  write_def $::env(DEF).round_$round
   set last_setup $setup_slack
   set last_hold $hold_slack
   lassign [extract eco_round_$round] setup_slack hold_slack
+  report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup_$round.rpt
+  report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold_$round.rpt
+  if {min($setup_slack, $hold_slack) - 1000 * $violations > $best_slack} {
+    set best_round $round
+    set best_slack [expr {min($setup_slack, $hold_slack)}]
+  }
   if {$setup_slack < $last_setup + 1.0 && $hold_slack < $last_hold + 1.0} {
     puts "eco: round $round gained nothing"
     break
   }
 }
+
 if {$round == 0} {
   puts "eco: nothing misses"
   write_stage $::env(OUT)
   write_def $::env(DEF)
+} else {
+  puts [format "eco: round %d is kept, %.1f ps on the worse of setup and hold" $best_round $best_slack]
+  file copy -force $::env(OUT).round_$best_round $::env(OUT)
+  file copy -force $::env(DEF).round_$best_round $::env(DEF)
+  file copy -force $report_dir/eco_setup_$best_round.rpt $report_dir/eco_setup.rpt
+  file copy -force $report_dir/eco_hold_$best_round.rpt $report_dir/eco_hold.rpt
 }
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/eco_hold.rpt
+for {set index 1} {$index <= $round} {incr index} {
+  file delete $::env(OUT).round_$index $::env(DEF).round_$index
+}
