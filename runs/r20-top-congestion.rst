@@ -28,17 +28,17 @@ is a normal start for a die of 72,000 nets.
 
 The channel was therefore left as placed: no lower density, blockage or move
 of logic to the empty spine north of the directory. Detailed routing of the
-same placement after the clock tree (r22) confirmed it, going from 19,010
-violations in the first pass to none in 65 s.
+placement after the clock tree (r22) confirmed it, going from 35,128
+violations in the first pass to none.
 
 ============================== ============ =====================
 figure                         r05 placed   r22 after the tree
 ============================== ============ =====================
-overflow of the first routes   129,240      102,061
+overflow of the first routes   129,240      107,495
 overflow after the rounds      0            0
-rounds to no overflow          4            4
+rounds to no overflow          4            5
 die above 100% of DR capacity  2.9%         2.9%
-wire length (um)               1,478,248    1,527,045
+wire length (um)               1,478,248    1,497,979
 ============================== ============ =====================
 
 The congestion figures come from the router's own estimate of what detailed

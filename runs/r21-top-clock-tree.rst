@@ -24,9 +24,9 @@ mean arrival.
 Views of the placed slice could not be used. The placed slice has no tree,
 so its view has a 2.18 pF clock pin and an insertion of 0. The leaf buffer
 then took over 1 ns into that pin, and the balance was still 922 ps apart
-after 24 delay stages. The runs below use views of the routed slice written
-with propagated clocks (``::clock_tree_built`` set before its constraints are
-read), which give a 2.5 fF pin and an insertion of 266 to 327 ps at SS.
+after 24 delay stages. The final run uses the views of the routed slice with
+its built tree and extracted wires, which give a 2.4 fF pin and an insertion
+of 257 to 319 ps at SS for a sharp edge.
 
 Results at SS, with estimated wires after the tree and extracted wires at the
 end (r22):
@@ -34,33 +34,30 @@ end (r22):
 =========================================== ============== ==============
 figure (ps)                                 after the tree final
 =========================================== ============== ==============
-``clk`` to the NE / NW slice pin            306.5 / 306.9  310.9 / 311.3
-``clk`` to the SE / SW slice pin            291.7 / 292.0  309.8 / 310.5
-slice registers through the views           563.5 to 636.9 581.1 to 640.8
-top ``core_clk`` registers                  564.0 to 612.4 554.2 to 609.9
-top ``core_clk`` registers, mean            586.2          582.1
-``axi_clk`` registers                       564.0 to 570.8 554.2 to 561.7
-``axi_clk_out`` port                        570.2          560.8
-insertion (limit 650)                       636.9          640.8
-skew across both levels (limit 120)         73.4           86.6
+``clk`` to the NE / NW slice pin            306.4 / 306.9  327.7 / 328.3
+``clk`` to the SE / SW slice pin            290.2 / 290.7  339.2 / 339.9
+slice registers through the views           553.6 to 625.6 590.0 to 659.0
+top ``core_clk`` registers                  568.2 to 617.9 566.2 to 642.1
+top ``core_clk`` registers, mean            594.9          597.0
+``axi_clk`` registers                       568.2 to 571.3 566.2 to 570.1
+``axi_clk_out`` port                        557.9          556.8
+insertion (limit 650)                       625.6          659.0
+skew across both levels (limit 120)         72.0           92.8
 =========================================== ============== ==============
 
-Two attempts to bring the trunk closer to its estimate failed and were taken
-out. The trunk is routed on M7, and extraction gave it 13.6 ohm and 0.19 fF a
-micron against the platform's 12.5 and 0.147, so in one routing the slice
-pins came 330 to 341 ps after ``clk`` against 292 to 307 estimated, with the
-insertion at 672 ps and the skew at 110 ps. A double width and spacing rule
-on the trunk nets was routed as tapered default wire everywhere, left the
-extracted pins where they were, and only moved the estimate (slice pins at
-235 ps), which unbalanced the tree (skew 115 ps, setup -12.4 ps after the
-ECO). Setting the extracted M7 values with set_layer_rc made the estimated
-slews at the slice pins 1.6 to 4.8 ns, for a reason not found. The same
-scripts routed the trunk at 310 ps to every pin in the final run, so the
-trunk's routed delay varies by about 30 ps between routings, and the 0.30 ns
-share from ``clk`` to a slice pin is exceeded by 10 to 40 ps.
+The trunk is routed on M7, and extraction gave it 13.6 ohm and 0.19 fF a
+micron against the platform's 12.5 and 0.147, so the routed slice pins come
+20 to 50 ps after their estimate, and the south pair, whose leg runs back
+down from the branch point, by the most. Over several routings of the same
+tree the pins came between 310 and 344 ps. Two attempts to close that gap
+failed and were taken out. A double width and spacing rule on the trunk nets
+was routed as tapered default wire everywhere, left the extracted pins where
+they were, and only moved the estimate (slice pins at 235 ps), which
+unbalanced the tree (skew 115 ps, setup -12.4 ps after the ECO). Setting the
+extracted M7 values with set_layer_rc made the estimated slews at the slice
+pins 1.6 to 4.8 ns, for a reason not found.
 
-Open points. The share from ``clk`` to a slice pin is missed. The slice
-views of the flow are written with ideal clocks, which gives an insertion of
-0 and would balance the slice pins with the top's registers, about 330 ps
-early. Clock slew was not measured at FF or TT, and the tree was not judged
-in the shift mode.
+Open points. The share of 0.30 ns from ``clk`` to a slice pin is exceeded by
+28 to 40 ps, and the insertion to the slices' registers through their views
+by 9 ps. The top's own registers stay within the limit (642 ps). Clock slew
+was not measured at FF or TT, and the tree was not judged in the shift mode.
