@@ -43,7 +43,7 @@ $(TOP)/3_scan.odb $(TOP)/3_scan.def &: $(TOP)/3_scan.hash
 	IN=$(TOP)/2_pdn.odb SDC=$(TOP_SDC) $(TOP_VIEWS) OUT=$(TOP)/3_scan.odb DEF=$(TOP)/3_scan.def $(TOP_STAGE) flow/obb_top/scan_swap.tcl > $(TOP)/logs/3_scan.log 2>&1 || (tail -20 $(TOP)/logs/3_scan.log; exit 1)
 	@grep -E '^scan:' $(TOP)/logs/3_scan.log
 
-$(TOP)/4_place.hash: $(TOP)/3_scan.odb $(TOP_FLOW) flow/obb_top/place.tcl flow/obb_top/scan_stitch.tcl FORCE
+$(TOP)/4_place.hash: $(TOP)/3_scan.odb $(SLICE_VIEW_FILES) $(TOP_FLOW) flow/obb_top/place.tcl flow/obb_top/scan_stitch.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/4_place.hash

@@ -119,12 +119,33 @@ dict for {name place} $slice_pins {
 
 # Each SRAM gets a leaf buffer of its own, a twin of the nearest register leaf buffer on the same
 # parent net, so its clock arrives with the registers' and their leaf nets keep their load.
+# Only a leaf behind no clock gate will do: an SRAM on a gated branch would miss its clock
+# whenever that gate is off.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaf_buffers {}
 foreach iterm [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [get_property $iterm instance]]
   if {[[$inst getMaster] isBlock]} continue
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && ![behind_gate $net]} {
     dict set leaf_buffers [$driver getInst] 1
   }
 }
@@ -212,6 +233,15 @@ while 1 {
   $forward_port disconnect
   $forward_port connect $output
   incr forwards
+}
+# the port's own net keeps the port's name, so the netlist and the parasitics name it alike
+set forward_net [$forward_port getNet]
+if {[$forward_net getName] ne "axi_clk_out"} {
+  set root_net [$block findNet axi_clk_out]
+  if {$root_net ne "NULL"} {
+    $root_net rename axi_clk_root
+  }
+  $forward_net rename axi_clk_out
 }
 puts [format "cts: %d buffers before axi_clk_out, %.1f ps from the mean of its registers" $forwards $forward_difference]
 detailed_placement
