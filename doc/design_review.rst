@@ -7,7 +7,7 @@ R14 come from the review of the plan and were fixed in the plan. Cases C1 to
 C5 come from a second review of the plan and led to the architecture changes
 A1 to A5, which were reviewed in turn. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Status is *planned* until that test or run has passed on the design.
+Status is *planned* until that test or run has passed on the design, *passed* when it has, and *open* where it ran and missed.
 
 Findings
 --------
@@ -31,7 +31,7 @@ Findings
      - One ingress buffer of acceptance cycles holds both streams' quotes,
        and one register drives both readies.
      - ``spacing``, ``random``, link model
-     - planned
+     - passed
    * - R2
      - With two single-entry ways at 2,048 series, 13 to 16% of random sets
        have no placement by any order of moves, about 31% with one pair of
@@ -42,7 +42,7 @@ Findings
        ways. Software places a series by moves that write the new place
        before invalidating the old one.
      - ``directory_fill``
-     - planned
+     - passed
    * - R3
      - ``axi_clk`` is made inside the top, so a master on a divider of its
        own can run on the other phase. ``s_axi_awvalid`` then has 0.8 ns,
@@ -60,7 +60,7 @@ Findings
      - Every ready is gated by the synchronized reset of the logic behind it
        (for the AXI readies see C2).
      - ``reset_core``, ``reset_axi``
-     - planned
+     - passed
    * - R5
      - A commit accepted in the first AXI cycle after a core reset is lost or
        overwritten by the 2,048-cycle directory sweep. A book clear during
@@ -69,7 +69,7 @@ Findings
      - A command waits while the sweep, a ladder clear or an earlier command
        is in progress, and ``STATUS`` shows it.
      - ``reset_core``, ``reset_both``, ``commands``
-     - planned
+     - passed
    * - R6
      - A freed row is reused by series B. B's first quote, bid 90 x 3, reads
        the old ladder with level 0 at 100 x 5, inserts at level 1 and sends
@@ -81,7 +81,7 @@ Findings
        A series is moved only after its entry is invalid and its quotes have
        drained (see C5).
      - ``row_reuse``, link model
-     - planned
+     - passed
    * - R7
      - When stage 3 is held by a directory write or a full steer queue, it
        compares against SRAM output one edge later. The written way then
@@ -91,7 +91,7 @@ Findings
        admission keeps room in every steer queue for the pairs in stages 2
        and 3 and the pair being admitted.
      - ``random``, pipeline model
-     - planned
+     - passed
    * - R8
      - Counters on ``axi_clk`` fed by core pulses count 500 of 1,000 accepted
        quotes. A command held for one AXI cycle is seen at two core edges and
@@ -100,16 +100,17 @@ Findings
      - The counters run on ``core_clk`` and are read over a timed path. The
        core takes a command at the one edge that the divider toggle marks.
      - ``commands``, ``workload``
-     - planned
+     - passed
    * - R9
      - Depths from the loops' round trips alone (3 credits, 2 steer entries)
        give 1.87 quotes a cycle with random series and 6.5% stalled cycles.
      - medium
      - Each depth is the round trip plus a burst allowance: 6 credits per
-       group, 12 steer entries and 16 merge records per slice, derived in
-       the specification.
+       group, 8 steer entries and 12 merge records per slice, derived in
+       the specification (12 and 16 at first, cut after the first synthesis
+       of the top).
      - ``workload``, ``FIGURE quotes_per_cycle`` at least 2.0
-     - planned
+     - passed
    * - R10
      - With ``clk`` at the south edge and the slice clock pin at the north
        end of its edge, a north slice gets about 670 um of trunk plus its own
@@ -119,7 +120,7 @@ Findings
        at mid-spine, clock buffers are LVT, and the budget is split 0.30 ns
        in the top and 0.33 ns in the slice.
      - insertion and skew script on the flat clock network, every placement
-     - planned
+     - open
    * - R11
      - The shift cycle also carried the level 0 equality, the OR of both
        sides' flags and about 316 um of wire to the front strip, about
@@ -129,15 +130,15 @@ Findings
        and registered beside the engine. The shift cycle carries only the
        wire.
      - placed timing of the record path at the slow corner
-     - planned
+     - passed
    * - R12
      - The latency table left out the issue edge, so its counts could not be
        checked.
      - low
-     - The table is written edge by edge (13 cycles north and 11 south after
-       C4).
+     - The table is written edge by edge (14 cycles north and 13 south as
+       built, after C4 and the south record station).
      - ``latency``, ``FIGURE tob_latency_cycles`` at most 14
-     - planned
+     - passed
    * - R13
      - Two stacked 2048x39 macros (333 um) do not fit in a 298 um half of the
        spine, and the upper way's address pins were 310 to 325 um from the
@@ -146,7 +147,7 @@ Findings
      - The macros stand from y = 40 to 373 um with the upper way mirrored
        (MX), so both ways' address pins lie near y = 200 um.
      - placed timing of the directory address path
-     - planned
+     - passed
    * - R14
      - The kit's SRAM models OR write data into the old word. A clear then
        leaves an unknown word unknown, and the first read after reset returns
@@ -154,7 +155,7 @@ Findings
      - low
      - The wrappers use overwrite models of the project's own in simulation.
      - four-state run after reset
-     - planned
+     - passed
    * - C1
      - Any XOR fold is linear, so a block of 256 consecutive IDs lands as a
        whole aligned block in each way. At least 32,768 of the 2^21 tags share
@@ -164,7 +165,7 @@ Findings
      - The three-round substitution and permutation mix replaces the folds
        (A1).
      - ``directory_fill`` with a block set
-     - planned
+     - passed
    * - C2
      - During a core reset alone an AXI ready falls asynchronously, for
        example 0.3 ns before an ``axi_clk`` edge. The master sees it too late
@@ -176,7 +177,7 @@ Findings
        ``SLVERR`` (A4).
      - ``reset_core``, AXI handshakes during the reset with readies changing
        only at ``axi_clk`` edges
-     - planned
+     - passed
    * - C3
      - With both resets asserted the plan's divider toggle is held in reset,
        so ``axi_clk`` stops. The synchronously reset AXI logic and a master on
@@ -187,7 +188,7 @@ Findings
        reset, and ``axi_clk`` runs in between (A5).
      - ``reset_both``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low during the
        reset, ``axi_clk_out`` running
-     - planned
+     - passed
    * - C4
      - A record from a north slice pin near y = 620 um to the south band
        (below y = 40 um) travels at least 580 um plus up to 80 um across the
@@ -196,7 +197,7 @@ Findings
      - A merge register in the spine near y = 200 um, north stations moved
        to about y = 420 um, latency 13 cycles north and 11 south (A2).
      - ``latency``, placed timing of the record path
-     - planned
+     - passed
    * - C5
      - Under the sustained load the top never empties, so a status bit that
        shows the top empty never reads 1 and a series can never be moved.
@@ -204,7 +205,7 @@ Findings
      - A drain marker follows the quotes to the old slice and row and sets
        ``drained`` when it leaves the merge (A3).
      - ``row_reuse``, a move under continuous traffic on both streams
-     - planned
+     - passed
 
 Architecture changes
 --------------------
@@ -227,22 +228,23 @@ review of the change looked for.
        cycle, between the ingress register in the south band and the address
        pins near y = 200 um, which the plan budgeted as wire only.
      - medium
-     - None yet. The stash study with the mix needed at most 6 of 8 entries.
-       The path is measured at the first placement. If it misses, the first
-       round moves in front of the ingress register, whose input path keeps
-       456 ps after the 320 ps input delay and the uncertainty.
+     - The first placement missed the path by 268 ps, so the first round
+       now stands in front of the ingress register and two rounds remain in
+       the address cycle (run r05). The stash study with the mix needed at
+       most 6 of 8 entries.
      - ``directory_fill``, placed timing of the directory address path
-     - planned
+     - passed
    * - A2
      - The merge register near y = 200 um, driven by C4. It adds a cycle and
        a register stage, so the ``out_hold`` reserve of a north slice grows
        to 9 records, more than the plan's merge FIFO of about 8, which would
        hold a north slice forever.
      - medium
-     - The merge FIFO holds 16 records, 9 of reserve and 7 for bursts. The
-       latency of 13 cycles stays inside the bound of 14.
+     - The merge FIFO holds 12 records, 9 of reserve and 3 for bursts. The
+       latency of 14 cycles north (13 south, with its record station) stays
+       inside the bound of 14.
      - ``latency``, ``workload``
-     - planned
+     - passed
    * - A3
      - The drain marker, driven by C5. The marker must pass every queue in
        order with the quotes and must never reach ``tob``.
@@ -250,7 +252,7 @@ review of the change looked for.
      - The marker takes a credit, an issue slot and a merge slot like a
        quote, changes no ladder and is dropped when it leaves the merge.
      - ``row_reuse``, link model
-     - planned
+     - passed
    * - A4
      - The AXI reset gating, driven by C2. The synchronized core reset
        asserts asynchronously to ``axi_clk``, so a single register sampling
@@ -259,7 +261,7 @@ review of the change looked for.
      - It passes two ``axi_clk`` stages, within the one or two ``axi_clk``
        cycles that *Oshun-OBB interface*, section Resets, allows.
      - ``reset_core``
-     - planned
+     - passed
    * - A5
      - The divider toggle, driven by C3. ``aresetn`` must reach the toggle's
        control on ``core_clk``, and a reset shorter than the toggle's stop
@@ -270,7 +272,7 @@ review of the change looked for.
        ``axi_clk`` cycles for ``aresetn``, 8 core cycles together) are
        derived in the specification.
      - ``reset_both``, four-state run after reset
-     - planned
+     - passed
 
 Checked and holding
 -------------------
