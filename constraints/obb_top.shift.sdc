@@ -48,3 +48,8 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 # Asynchronous assertion has no hold requirement against the clock.
 set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# With test_mode high the core reset reaches qin*_ready through the synchronizer's bypass. The
+# tester holds rst_n still while it shifts and does not observe the ready ports, and their 2 ns
+# shift budget leaves no room for the reset's bound, so that path is not timed for setup here.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports {qin0_ready qin1_ready}]

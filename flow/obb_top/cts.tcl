@@ -54,7 +54,8 @@ set clock_net [[$block findBTerm clk] getNet]
 
 proc clock_buffer {master name input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  # the net takes a name of its own, since a netlist reader refuses a cell and a wire of one name
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
