@@ -619,8 +619,11 @@ Floorplan
 ---------
 
 The final sizes come from the floorplan study and the first synthesis, and
-are fixed at RTL freeze. The figures below are the plan's, with the kit's
-macro sizes.
+are fixed at RTL freeze (section RTL freeze). The figures below are the
+plan's, with the kit's macro sizes, and show how the arrangement was derived.
+As built, 24 macros at ``LEVELS`` = 12 stand in eight columns of three, one
+pair of columns per side engine, with four channels of 12.31 um and a front
+strip of 20 um in a 203.04 um wide slice.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -766,6 +769,30 @@ Threshold voltages
 
 At most 32% of the cells are SLVT. Each level is held to 32% on its own, so
 the die is too.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9fac86f. The first whole sign-off of both levels,
+the flat timing and the first budget table were made on it, and its slice
+passes the whole sign-off. From here on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outlines derived
+from the measured area are fixed with it:
+
+================ ======================= ===================== ===================
+level            width x height (um)     area (um2)            derivation
+================ ======================= ===================== ===================
+``obb_slice``    203.04 x 304.56         61,838                (5,172 um2 of cells
+                                                               + 24 x 1,404.5 um2
+                                                               of macros) / 0.63,
+                                                               at 2:3
+``obb_top``      486.00 x 656.64         319,127               two slices and the
+                                                               79.92 um spine
+                                                               across, a 41.04 um
+                                                               south band, two
+                                                               slices and a
+                                                               6.48 um channel up
+================ ======================= ===================== ===================
 
 Verification
 ------------

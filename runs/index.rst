@@ -17,7 +17,15 @@ r02     slice  placement      +25.7        0.0        +13.0    n/a       n/a   5
 r03     slice  placement      +49.5        0.0        +13.1    n/a       n/a   5,210 um2      `r02 <r02-slice-placement.rst>`_
 r04     top    placement      -562.9       -101.5     +0.5     n/a       n/a   77,101         `r04 <r04-top-placement.rst>`_
 r05     top    placement      +24.6        0.0        +0.8     n/a       n/a   58,918         `r04 <r04-top-placement.rst>`_
+r10     slice  final          +35.8        0.0        +12.2    0         0     48,885         `r10 <r10-slice-route.rst>`_
+r20     top    global route   n/a          n/a        n/a      129,240>0 n/a   58,918         `r20 <r20-top-congestion.rst>`_
+r21     top    clock tree     -3.1         -0.0       +0.2     n/a       n/a   see record     `r21 <r21-top-clock-tree.rst>`_
+r22     top    final (ECO)    +0.8         0.0        -5.5     0         0     82,485         `r22 <r22-top-route.rst>`_
+r30     flat   final          -32.5        -7.7       -18.9    n/a       n/a   n/a            `r30 <r30-flat-timing.rst>`_
+r40     slice  sign-off       +46.1        0.0        +11.9    n/a       0     7,412 um2      `r40 <r40-slice-signoff.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
-Overflow and DRC counts start with global and detailed routing, which no run
-has reached yet at either level.
+Overflow is the global router's count before its repair rounds, then after.
+DRC is the detailed router's count. The r22 row gives the final layout after
+the clock tree's net names were made unique, which left its figures as they
+were.

@@ -47,6 +47,19 @@ stage = "layout"
 reason = "the scan chains are stitched by the layout flow after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ingress.*", "u_counters.*", "u_directory_control.*"]
+modes = ["func"]
+reason = "qin*_ready falls with the asynchronously asserted core reset, so that no quote is accepted at the edge that resets the logic behind it; the ingress, the counters and the directory control sample that ready, and whatever the assertion edge leaves in them is cleared by their synchronous reset within two cycles of the same reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in carries data only in the shift mode; in the functional mode scan_en is low and every scan input is deselected"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
@@ -57,3 +70,8 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so scan controls the resets directly"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the slave ignores address bits [1:0] as the interface states"
