@@ -43,6 +43,8 @@ Diagnosis and what followed:
   the 320 ps slew limit, and the quote inputs drive the first hash round
   without a port buffer. Both are open and listed.
 
-The drop check ran last and had not reported when these lines were written;
-the README says whether it passed. DRC took the directory SRAMs as their LEF
+The drop check ran last. Its solver's log for VDD reads a worst drop of
+23.4 mV, 3.34% against the top's 2.0% share, so the M8 and M9 mesh needs
+wider or denser straps over the spine; this is open and listed. The check's
+own verdict and the VSS figure had not been written when this record was. DRC took the directory SRAMs as their LEF
 pins, since the kit ships no layout for them.
