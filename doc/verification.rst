@@ -211,3 +211,29 @@ Misses and weaknesses
   joint reset is released, and the four-state run shows the AXI outputs known
   before then only because of how the simulator reads an unknown clock edge.
 - The scan shift runs without timing and does not check capture.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutant and coverage checks run in CI at both levels,
+the slice tested where it stands in the top's testbench. In the last runs
+(top r41, slice r40) both passed: the top caught 29 of 30 mutants over all
+modules and 18 of 20 in control logic, with 100% of lines and branches
+covered; the slice caught 30 of 30 and 17 of 20, with every line and branch
+covered. These survivors are open and have no test that catches them yet:
+
+========= ==================================================================== =================================================
+level     mutant                                                               why no port-level test has caught it
+========= ==================================================================== =================================================
+top       ``obb_top.sv`` ``commit_lane_valid[1]`` stuck at 0 in the slot row   the marker goes to the wrong group, and
+          select                                                               ``drained`` still rises after the last owed record
+top       ``obb_ingress.sv`` ``tail_valid`` stuck at 0 in ``head_load_input``  no sequence tried made the ingress accept while
+                                                                               its second entry was full
+top       ``obb_lookup.sv`` core reset stuck inactive for ``lookup_valid_q``   the lost reset lasts at most one cycle inside a
+                                                                               reset that holds everything behind it
+slice     ``obb_slice_group.sv`` queue reset condition for ``ask_keep_q``      hidden from the top by the 2,048-cycle sweep
+slice     ``obb_slice.sv`` constant in the reset of ``clearing_q``             hidden from the top by the 2,048-cycle sweep
+slice     ``obb_slice.sv`` ``clear_busy`` term stuck at 0                      hidden from the top by the 2,048-cycle sweep
+========= ==================================================================== =================================================
+
+A bench of the slice alone would reach the three slice survivors.
