@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 110000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.024]
 
 [power]
 macro_mw = { fakeram_256x128 = 5.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 61838

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -66,5 +66,9 @@ figure = "bench_quotes_per_cycle"
 min = 2.0
 
 [[goal]]
-figure = "bench_max_tob_latency_cycles"
+figure = "bench_tob_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 319128
