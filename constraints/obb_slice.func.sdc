@@ -20,9 +20,9 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/obb_slice.ports.sdc
 
 # scan chains, idle in this mode, with the lane budget
-set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 20 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 420 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # The chains shift only with scan_en high, which the shift mode times at 5 ns. Here scan_en is held

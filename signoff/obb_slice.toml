@@ -27,21 +27,21 @@ model = ["sim/fakeram7_2048x39.sv"]
 # slice port budgets, one set for all four placements
 [[timing.port]]
 name = ["rst_n", "in_valid", "in_clear", "in_marker", "in_row", "in_data", "out_hold", "clear"]
-input_ns = [0.02, 0.45]
+input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["in_credit", "out_valid", "out_marker", "out_data", "clear_busy"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.02, 0.45]
+input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["scan_in"]
