@@ -145,7 +145,7 @@ if {$mode eq "func" && $corner eq "ss"} {
   set insertion_keys {core_clk flat_insertion_core axi_clk flat_insertion_axi}
   set skew_keys {core_clk flat_skew_core axi_clk flat_skew_axi}
   set skew_limit 120
-  set slice_pin_limit 300
+  set slice_pin_limit 280
   set channel [open $reports/clock_$tag.txt w]
   puts $channel "# clock pin kind late_arrival (ps)"
   # the divided clock's registers also count as core_clk's, so each is taken under its own clock only

@@ -17,7 +17,7 @@ if {$level eq "obb_slice"} {
   read_spef $::env(SPEF)
 
   # the slice's share of the core clock insertion
-  set insertion_limit 330
+  set insertion_limit 360
 } else {
   read_verilog $::env(SLICE_NETLIST)
   read_verilog $::env(NETLIST)

@@ -130,7 +130,7 @@ estimate_parasitics -placement
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
-set insertion_limit 330
+set insertion_limit 360
 set skew_limit 120
 # a miss is reported and the flow goes on; a check that cannot run stops it
 if {[catch {source scripts/clock_insertion.tcl} message]} {

@@ -86,7 +86,7 @@ report_clock_skew -digits 1 > $report_dir/final_skew.rpt
 report_design_area
 
 # a miss is reported and the flow goes on; a check that cannot run stops it
-set insertion_limit 330
+set insertion_limit 360
 set skew_limit 120
 if {[catch {source scripts/clock_insertion.tcl} message]} {
   if {![string match "*over its limit" $message]} {

@@ -68,7 +68,7 @@ proc report_clock_insertion {report_file} {
     set slice_high [slice_arrival $name max]
     set flat_low [expr {min($flat_low, $slice_low)}]
     set flat_high [expr {max($flat_high, $slice_high)}]
-    lappend lines [format "clock: %s pin %.1f ps (limit 300), slew %.1f ps, slice registers %.1f to %.1f ps" \
+    lappend lines [format "clock: %s pin %.1f ps (limit 280), slew %.1f ps, slice registers %.1f to %.1f ps" \
       $name [arrival $name/clk] [get_property [get_pins $name/clk] slew_max_rise] $slice_low $slice_high]
   }
   set axi_arrivals [lmap pin [all_registers -clock_pins -clock axi_clk] {get_property $pin arrival_max_rise}]

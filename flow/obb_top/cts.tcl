@@ -95,6 +95,14 @@ set branches [dict create \
   south [clock_buffer BUFx24_ASAP7_75t_L clock_branch_south $trunk $spine_x $branch_y]]
 puts [format "cts: trunk up x = %.1f um, branch at y = %.1f um" $spine_x $branch_y]
 
+# The trunk's long runs take a wide rule on M6 and M7, the next width that the layers' width table
+# allows. At the minimum width a 170 um run has about 2.1 kohm, and its wire, not its buffers, then
+# set the trunk's delay, which does not scale between corners as the registers' tree does.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+foreach net [list $trunk {*}[dict values $branches] [$block findNet clock_trunk_0_clock]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # A leaf buffer stands beside its slice pin, or past the directory column where that lies between.
 proc leaf_place {x y} {
   set step [expr {$x < $::spine_x ? 1.0 : -1.0}]
@@ -181,12 +189,20 @@ read_sdc $::env(SDC)
 # is worth 20 to 30 ps at SS, so the balance stops within half of that.
 set tolerance 15.0
 set delays 0
+
+# wide M7 wire of the trunk, in kohm and fF per um, from the extracted trunk of the routed top
+set trunk_resistance 0.0025
+set trunk_capacitance 0.22
 while 1 {
+  # the trunk is estimated with its wide wire, the registers' tree with M5
+  set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+  estimate_parasitics -placement
+  set slice_middle [expr {([tcl::mathfunc::min {*}[lmap name [dict keys $slices] {slice_arrival $name min}]] + \
+    [tcl::mathfunc::max {*}[lmap name [dict keys $slices] {slice_arrival $name max}]]) / 2}]
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set arrivals [core_register_arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set slice_middle [expr {([tcl::mathfunc::min {*}[lmap name [dict keys $slices] {slice_arrival $name min}]] + \
-    [tcl::mathfunc::max {*}[lmap name [dict keys $slices] {slice_arrival $name max}]]) / 2}]
   set difference [expr {$slice_middle - $mean}]
   puts [format "cts: slice registers %.1f ps in the middle, top registers %.1f ps on average" $slice_middle $mean]
   if {abs($difference) <= $tolerance} break

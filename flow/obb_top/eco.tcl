@@ -47,7 +47,10 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 set round 0
 set best_round 0
 set best_slack -1e9
-while {$setup_slack < 0 || $hold_slack < 0} {
+# Hold is repaired to 10 ps, since the sign-off's reduction of long wires reads hold at the slice
+# pins later than this extraction does.
+set hold_target 10.0
+while {$setup_slack < 0 || $hold_slack < $hold_target} {
   if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
     break
@@ -56,7 +59,7 @@ while {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 15
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -13,8 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# core grid, with M7 to M9 over the whole die
-define_pdn_grid -name core -voltage_domains CORE
+# Core grid, with M7 to M9 over the whole die. The M9 straps are the block's supply pins, where
+# the chip's grid lands on every strap, as the slice's M6 straps are its own.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

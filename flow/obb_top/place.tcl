@@ -14,16 +14,28 @@ source flow/obb_top/scan_stitch.tcl
 # gave the later steps slacks that a fresh session does not see.
 read_sdc $::env(SDC)
 
+# Every input that switches gets a buffer at its pin, so the quote inputs and the AXI reset no longer
+# drive the first hash round and the reset synchronizers straight from the port.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # timing-driven placement and repair
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# The scan enable is held by case analysis in the functional constraints, and its net would be left
+# to the last repair's estimate. Released here, it gets a buffer tree for its load like any other net.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Legalization moves some repeaters of the long spine nets apart, and a second repair clears the
 # slews that this leaves.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # setup repair on the placed wires, before the clock tree
