@@ -510,18 +510,29 @@ against ``axi_clk_out``.
 =========================================== ============ =============
 insertion and skew                          limit (ns)   source
 =========================================== ============ =============
-``clk`` pin to a slice ``clk`` pin          0.30         planned
-slice ``clk`` pin to a slice register       0.33         planned
+``clk`` pin to a slice ``clk`` pin          0.28         share
+slice ``clk`` pin to a slice register or    0.36         share
+SRAM clock pin
 ``clk`` pin to a ``core_clk`` register      0.65         limit
 ``clk`` pin to an ``axi_clk`` register      0.765        limit
 skew between registers, across both levels  0.12         limit
 =========================================== ============ =============
 
 The clock trunk runs up the spine from ``clk`` and branches at mid-height to
-the four slice clock pins, about 150 um each (planned). Clock buffers are
-LVT. The 0.30 and 0.33 ns shares add to 0.63 ns and leave 0.02 ns of the
-core limit. The skew limit lets one set of slice port budgets hold in all
-four placements.
+the four slice clock pins, about 150 um each. Its long runs are on M6 and M7
+at 0.16 um, five times the minimum width, because at the minimum width the
+wire of a 170 um run (about 2.1 kohm) set most of the trunk's delay, and a
+wire's delay does not fall at the fast corner as a buffer's does. The top's
+own registers are balanced against the middle of the slices' register
+arrivals by a chain of buffers at the root of the register tree. Clock
+buffers are LVT.
+
+The two shares add to 0.64 ns and leave 0.01 ns of the core limit. They were
+first 0.30 ns for the trunk and 0.33 ns for the slice. The slice's tree of
+nine stages to its SRAM clock pins took 0.34 ns in every layout, and the wide
+trunk brought the trunk from 0.34 ns to 0.22 ns (runs r50 and r52), so the
+trunk's share was lowered and the slice's raised. The skew limit lets one set
+of slice port budgets hold in all four placements.
 
 Resets
 ------
@@ -699,12 +710,17 @@ their drops add.
 ================ ================ ============================================
 level            static IR drop   macro power assumed
 ================ ================ ============================================
-slice            1.0%             5 mW per ``obb_sram_256x128``, 100 mW per
+slice            0.8%             5 mW per ``obb_sram_256x128``, 100 mW per
                                   slice (derived)
-top              2.0%             4 mW per ``obb_sram_2048x39``, 16 mW
+top              2.2%             4 mW per ``obb_sram_2048x39``, 16 mW
                                   (derived)
 together         3%               84 macros, 416 mW (derived)
 ================ ================ ============================================
+
+The split was first 1.0% and 2.0%. It was moved after the first sign-off of
+the slice measured 0.51%. The top's supply pins are its M9 straps, so the
+chip's grid must land on every one of them, as the top lands on every M6
+strap of a slice.
 
 The cells' power comes from the activity of the workload run.
 
@@ -735,16 +751,28 @@ placement.
 Slice ports
 ~~~~~~~~~~~
 
-One constraint set serves all four placements. It gives an input delay of at
-most 450 ps on every slice input (the top's share from its lane register or
-station to the pin) and an output delay of at most 450 ps on every slice
-output (the top's share from the pin to its station or merge register). The
-slice keeps the rest of the 800 ps period after the 450 ps share and 24 ps of
-uncertainty, 326 ps (derived), from a pin to its port register and from its
-port register to a pin. The set is rebudgeted once from the
-first flat timing with extracted parasitics. The table of each port's budget
-against its flat slack in all four placements, before and after the
-rebudget, stands in the run records.
+One constraint set serves all four placements. Its delays count from the mean
+clock arrival at the slice's registers.
+
+========== =========== =========== ================================================
+ports      max (ps)    min (ps)    derivation
+========== =========== =========== ================================================
+inputs     420         0           the top delivered every input at most 414 ps
+                                   after the mean arrival in the first flat timing;
+                                   the top's stations are balanced to the slices'
+                                   mean arrival, and their clock-to-output and
+                                   wire at FF exceed the fast corner's spread
+outputs    600         0           the top took up to 580 ps behind an output
+                                   (``clear_busy``, and ``out_data`` of the south
+                                   placements) in the first flat timing
+========== =========== =========== ================================================
+
+The slice keeps 356 ps (derived) from an input pin to its register and 176 ps
+from its output register to a pin, after 24 ps of uncertainty. The set was
+rebudgeted once, from the first flat timing with extracted parasitics. The
+first budgets were 20 to 450 ps on inputs and 0 to 450 ps on outputs. The
+table of each port's budget against its flat slack in all four placements,
+before and after the rebudget, stands in the slice budget document.
 
 Top ports
 ~~~~~~~~~

@@ -47,19 +47,20 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 set round 0
 set best_round 0
 set best_slack -1e9
-# Hold is repaired to 10 ps, since the sign-off's reduction of long wires reads hold at the slice
-# pins later than this extraction does.
-set hold_target 10.0
-while {$setup_slack < 0 || $hold_slack < $hold_target} {
+# Setup is repaired to 5 ps, since the sign-off read the quote inputs about 5 ps worse than this
+# extraction does. A larger hold target would pad those same inputs, which have no setup to spare.
+set setup_target 5.0
+set hold_target 3.0
+while {$setup_slack < $setup_target || $hold_slack < $hold_target} {
   if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
     break
   }
   incr round
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 15
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin 5
   detailed_placement
   check_placement
   global_route -end_incremental
