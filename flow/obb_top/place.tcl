@@ -18,6 +18,22 @@ read_sdc $::env(SDC)
 # drive the first hash round and the reset synchronizers straight from the port.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# An output may come from a buffer, an inverter or a register, never other logic.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$net isSpecial] || [$port getIoType] ne "OUTPUT"} continue
+  set buffered 1
+  foreach pin [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port
+    puts "place: buffer added at port [$port getName]"
+  }
+}
+
 # timing-driven placement and repair
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
