@@ -18,17 +18,12 @@ read_sdc $::env(SDC)
 # drive the first hash round and the reset synchronizers straight from the port.
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
-# An output may come from a buffer, an inverter or a register, never other logic.
+# An output may be driven by a buffer, an inverter or a register, never by other logic.
 foreach port [[ord::get_db_block] getBTerms] {
   set net [$port getNet]
-  if {[$net isSpecial] || [$port getIoType] ne "OUTPUT"} continue
-  set buffered 1
-  foreach pin [$net getITerms] {
-    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
-      set buffered 0
-    }
-  }
-  if {!$buffered} {
+  if {[$net isSpecial] || [$port getIoType] ne "OUTPUT" || [$net getName] eq "axi_clk_out"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port
     puts "place: buffer added at port [$port getName]"
   }
