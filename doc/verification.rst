@@ -215,25 +215,197 @@ Misses and weaknesses
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant and coverage checks run in CI at both levels,
-the slice tested where it stands in the top's testbench. In the last runs
-(top r41, slice r40) both passed: the top caught 29 of 30 mutants over all
-modules and 18 of 20 in control logic, with 100% of lines and branches
-covered; the slice caught 30 of 30 and 17 of 20, with every line and branch
-covered. These survivors are open and have no test that catches them yet:
+The sign-off command's mutant and coverage checks run in CI at both levels.
+The slice is tested where it stands in the top's testbench and, since the
+top's 2,048-cycle directory sweep and its 8-cycle wait on ``clear_busy`` hide
+the slice's own reset and ladder clear, also by a bench of the slice alone
+(``tests/obb_slice_tb.sv``). That bench is registered as an extra bench of
+the slice, so it counts for the mutant and coverage checks but not at a
+release. Both levels passed the runs of 2026-12-24 with ``--only
+mutants,coverage,bench``:
 
-========= ==================================================================== =================================================
-level     mutant                                                               why no port-level test has caught it
-========= ==================================================================== =================================================
-top       ``obb_top.sv`` ``commit_lane_valid[1]`` stuck at 0 in the slot row   the marker goes to the wrong group, and
-          select                                                               ``drained`` still rises after the last owed record
-top       ``obb_ingress.sv`` ``tail_valid`` stuck at 0 in ``head_load_input``  no sequence tried made the ingress accept while
-                                                                               its second entry was full
-top       ``obb_lookup.sv`` core reset stuck inactive for ``lookup_valid_q``   the lost reset lasts at most one cycle inside a
-                                                                               reset that holds everything behind it
-slice     ``obb_slice_group.sv`` queue reset condition for ``ask_keep_q``      hidden from the top by the 2,048-cycle sweep
-slice     ``obb_slice.sv`` constant in the reset of ``clearing_q``             hidden from the top by the 2,048-cycle sweep
-slice     ``obb_slice.sv`` ``clear_busy`` term stuck at 0                      hidden from the top by the 2,048-cycle sweep
-========= ==================================================================== =================================================
+======= ================ ================ ============================ ===========================
+level   mutants, all     mutants, control lines and branches covered   bench runs, run time
+======= ================ ================ ============================ ===========================
+top     30 of 30         18 of 20         695 of 695, 322 of 322       12 runs, 3.0 s
+slice   30 of 30         20 of 20         154 of 154, 53 of 53         14 runs, 2.7 s
+======= ================ ================ ============================ ===========================
 
-A bench of the slice alone would reach the three slice survivors.
+The slice's own bench alone catches 17 of its 20 control mutants, the
+figure that binds at a release. The run times are the simulators' wall times
+of the runs without a mutant, summed, against the 40 s that the mutant check
+allows.
+
+The six survivors of the earlier runs (top r41, slice r40), rerun with
+``--only mutants`` on 2026-12-24, and what answers each:
+
+========= ==================================================================== ====================================================
+level     mutant                                                               answer
+========= ==================================================================== ====================================================
+top       ``obb_top.sv`` ``commit_lane_valid[1]`` stuck at 0 in the slot row   caught by ``row_reuse``, which now judges
+          select (number 9)                                                    ``drained`` at the edge that captured the STATUS
+                                                                               read and repeats the clear-and-drain commit 16
+                                                                               times
+top       ``obb_ingress.sv`` ``tail_valid`` stuck at 0 in ``head_load_input``  open, proved not reachable after a reset by
+          (number 100)                                                         ``make bench-proof`` (see below)
+top       ``obb_lookup.sv`` core reset stuck inactive for ``lookup_valid_q``   open, not reachable within the minimum reset
+          (number 103)                                                         length (see below)
+slice     ``obb_slice_group.sv`` queue reset condition for ``ask_keep_q``      caught by the slice bench's ``reset`` run, a
+          (number 96)                                                          one-cycle reset on the issue slot of a quote
+                                                                               without an ask side
+slice     ``obb_slice.sv`` constant in the reset of ``clearing_q``             caught by both slice bench runs, the ladder clear
+          (number 98)                                                          after reset lasting over 260 cycles
+slice     ``obb_slice.sv`` ``clear_busy`` term stuck at 0 (number 105)         caught by both slice bench runs, ``clear_busy`` low
+                                                                               in the first cycle of a reset or after ``clear``
+========= ==================================================================== ====================================================
+
+Each new check was seen to fail once. The benches were built against the
+mutated sources that the mutant check writes, with the mutant selected and
+the start state all ones as the check runs it:
+
+========================================== ================= ==========================================================
+check                                      bad input         outcome
+========================================== ================= ==========================================================
+``drained`` against the owed records       mutant 9          ``row_reuse`` fails twice, drained captured at cycle 5712
+                                                             with records of slice 1 group 0 owed until cycle 5714
+record after a one-cycle slice reset       mutant 96         ``reset`` fails, the record on row 0 of group 0 shows an
+                                                             ask level left from before the reset
+ladder clear length                        mutant 98         both runs fail, ``clear_busy`` still high 261 cycles after
+                                                             the clear began
+``clear_busy`` at the start of a clear     mutant 105        ``traffic`` fails at the first ``clear`` pulse, ``reset``
+                                                             at the first reset in mid-traffic
+slice records against the model            ``+inject=1``     ``make bench-selfcheck`` sees ``BENCH FAIL`` on one wrong
+                                                             expected record
+first AXI access after the joint reset     edge count one    ``reset_both`` fails, accepted at edge 5 instead of 4
+                                           core edge early
+ingress accept proof                       ready register    base case fails with a counterexample
+                                           without the
+                                           occupancy term
+========================================== ================= ==========================================================
+
+With no mutant selected, both slice runs and ``row_reuse`` pass on the same
+builds. The mutated sources were used in the build folder only.
+
+Survivor 100 changes the ingress only when a pair is accepted while the
+second entry holds a pair. The ready register is loaded with the inverse of
+"both entries full after this edge", and the second entry is only filled while
+the first is full, so from the first reset on a ready high implies an empty
+second entry. The mutant is therefore reachable only from a start state that
+no reset has cleared, and no test can catch it. ``make bench-proof`` proves
+this with SymbiYosys (``tests/obb_ingress_accept.sby``, k-induction on
+``smtbmc z3``, depth 8) on ``obb_ingress`` alone. The second entry is read
+back from ``occupancy`` and ``head_valid``, ``pop`` is assumed only with a full
+head as the top drives it, and the run starts in reset. Three properties hold
+in every cycle out of reset: the second entry is full only with the first,
+the ready is high only with the second entry empty, and no pair is accepted
+with the second entry full. The proof passes in under a second. On a copy of
+the ingress whose ready register ignores the occupancy, made in the build
+folder, the base case fails with a counterexample (SymbiYosys exit 2). The
+survivor stays listed, because the mutant check cannot use this proof.
+
+Survivor 103 lets ``lookup_valid_q`` of stream 0 follow the lookup enable at
+the first edge of a core reset. At the second edge the ingress head is empty,
+``lookup_valid_q`` falls, and ``result_valid`` and ``missed`` are held in
+reset, so nothing reaches a port. The core synchronizer holds the top's core
+logic in reset for at least two edges whatever the length of ``rst_n``. By
+reading of the RTL, only ``test_mode`` high with ``rst_n`` low across a single
+edge, far below the 8-cycle minimum, could let the looked-up quote through.
+That case was not simulated, and no run within the interface reaches the
+mutant.
+
+None of the three slice survivors can be reached from the top's bench. The
+top waits for the 2,048-cycle sweep after a core reset, which is longer than
+the doubled ladder clear of mutant 98. It ignores ``clear_busy`` for 8 cycles
+after ``clear`` (mutant 105), and it never gives the slice a reset shorter
+than two cycles (mutant 96).
+
+Bench of the slice alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/obb_slice_tb.sv`` drives ``obb_slice`` at its own ports as
+*Oshun-OBB interface*, section Slice ports, describes them. It keeps six
+credits per group, sends quotes, row clears and markers, raises ``out_hold``
+at random and pulses ``clear`` only when no entry is in flight. Its book model
+applies an entry when its ``in_credit`` pulse is seen and expects the record
+or marker exactly three cycles later. Markers are judged by cycle alone. The
+bench also checks that the groups issue on alternate cycles, not at the
+second edge after ``out_hold`` is driven high, and not during a ladder clear.
+``clear_busy`` must be high from the first edge of a reset and from the edge
+that takes ``clear``, and must fall between 256 and 260 cycles after the
+release or the pulse. The runs measured 258 cycles after a release and 259
+after a pulse.
+
+======== ===============================================================================
+run      content
+======== ===============================================================================
+traffic  an 8-cycle reset, every row of both groups read back empty, random quotes,
+         row clears and markers on few and on all rows with holds, two ``clear``
+         pulses, each followed by a read-back of the first rows
+reset    an 8-cycle reset and a read-back of every row, then eight resets in
+         mid-traffic (one cycle and eight cycles, on a group's issue slot and one
+         cycle off it) after a full ladder was built on one row, each followed by
+         quotes on row 0 of both groups and on that row in the first cycles after
+         the ladder clear, then four resets in random traffic with holds
+======== ===============================================================================
+
+Both runs end ``BENCH PASS`` in ``make bench``, where they take 0.02 s
+each, and in the four-state simulator (``make bench-four-state``).
+``make bench-selfcheck`` runs ``traffic`` with ``+inject=1`` and fails when
+it passes.
+
+Reset cases
+-----------
+
+*Oshun-OBB interface*, section Resets, gives what each reset does and its
+minimum length. The table maps each case to the run that exercises it. The
+results are from ``make bench`` and ``make bench-random-start`` of 2026-12-24
+in Verilator. Every run of the table also passed ``make bench-four-state`` that
+day.
+
+============================================== ====================== ================================================== ======
+case                                           run                    how                                                result
+============================================== ====================== ================================================== ======
+``rst_n`` alone at 8 ``core_clk`` cycles, in   ``reset_core``         random quotes on both streams and AXI handshakes   pass
+mid-traffic                                                           during the reset, readies change only at
+                                                                      ``axi_clk`` edges, a waiting command answers
+                                                                      ``SLVERR``
+``aresetn`` alone at 4 ``axi_clk`` cycles, in  ``reset_axi``          quotes keep flowing, a read in flight              pass
+mid-traffic
+both at 8 ``core_clk`` cycles, in mid-traffic  ``reset_both``         a read and a commit in flight, ``s_axi_bvalid``    pass
+                                                                      and ``s_axi_rvalid`` low, ``axi_clk_out`` running
+first access after ``rst_n``                   ``reset_core``         quotes offered from 16 cycles after the release    pass
+                                                                      are held and taken at the first edge with
+                                                                      ``qin*_ready`` high, a commit written at the
+                                                                      release acts after the sweep
+first access after ``aresetn``                 ``reset_axi``          a read is accepted at exactly the fourth           pass
+                                                                      ``axi_clk`` edge after the release
+first access after the joint reset             ``reset_both``         a read is accepted at exactly the fourth           pass
+                                                                      ``axi_clk`` edge after the release of the joint
+                                                                      reset's synchronizer
+``rst_n`` in each cycle of a command's passage ``reset_core``         the reset at every core cycle from the command's   pass
+between the clocks                                                    acceptance to one cycle after its response
+``aresetn`` in each cycle of a command's       ``reset_axi``          the reset 0 to 5 core cycles after acceptance, the pass
+passage                                                               command done or dropped as a probe quote shows
+joint reset in each cycle of a command's       ``reset_both``         the reset 0 to 5 core cycles after acceptance      pass
+passage
+``rst_n`` in each cycle of a quote's passage   ``reset_core``         offsets 0 to 17 after acceptance, and while quotes pass
+                                                                      wait for a full steer queue
+long joint reset                               ``reset_both``         100 cycles, ``axi_clk_out`` keeps rising           pass
+joint reset with ``test_mode`` high            ``reset_both``         quotes and a book clear follow                     pass
+from a random start state                      ``bench-random-start`` ``reset_core``, ``reset_axi``, ``reset_both`` and  pass
+                                                                      the slice bench's ``reset`` from three random
+                                                                      starts each
+slice ``rst_n`` of one cycle and of eight, in  slice bench ``reset``  quotes in the first cycles after the ladder clear, pass
+mid-traffic                                                           ``clear_busy`` from the first edge of the reset
+============================================== ====================== ================================================== ======
+
+The first AXI access after ``rst_n`` alone is made at once and is only
+checked to be accepted, because the interface gives no edge for it. A read of ``STATUS`` or a counter, the only transfer from
+``core_clk`` to ``axi_clk`` besides a command's response, is cut by a reset
+at one point only (a ``DIR_ID`` read across ``rst_n``, a ``STATUS`` read
+across ``aresetn`` and across the joint reset), not in each cycle.
+``make bench-random-start`` uses Verilator's random initial values for every
+variable without one. The sign-off command's gate-level runs start the whole
+bench from three random states and from all ones, and were not run for this
+table. The four-state run of the top after reset is described above and was
+not repeated.

@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the layout flow after the first global placement"
+
+# the slice alone at its own ports: ladder clear timing, one-cycle resets, records at their exact cycle
+[[extra_bench]]
+top = "obb_slice_tb"
+files = ["tests/obb_slice_tb.sv"]
+plusargs = ["+test=traffic", "+test=reset"]

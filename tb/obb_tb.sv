@@ -1607,7 +1607,8 @@ module obb_tb;
     add_active(id, new_slice, new_row);
   endtask
 
-  // STATUS read back to back until drained shows; gives the cycle of the answer that showed it
+  // STATUS read back to back until drained shows; gives the cycle whose edge captured that answer, one
+  // axi_clk period before the answer is taken
   task automatic wait_drained(input int limit, output longint answer_cycle);
     int serials [$];
     int serial;
@@ -1621,7 +1622,7 @@ module obb_tb;
       while (!read_result.exists(serial)) @(axi_edge);
       result = read_result[serial];
       if (result[33:32] != OKAY) fail($sformatf("STATUS read answered %0d", result[33:32]));
-      if (result[33:32] == OKAY && result[STATUS_DRAINED]) answer_cycle = read_cycle[serial];
+      if (result[33:32] == OKAY && result[STATUS_DRAINED]) answer_cycle = read_cycle[serial] - 2;
       reads++;
     end
     if (answer_cycle < 0) fail("drained never rose");
@@ -1638,7 +1639,7 @@ module obb_tb;
   // a commit with clear row and drain while the row's group has a backlog and the slice's other group is
   // idle, so that a marker on the wrong group drains too early; it either unsubscribes the row's series or
   // writes no entry, with DIR_ID naming a series of the idle group
-  task automatic clear_and_drain(input bit [1:0] slice, input int group, input bit unsubscribe);
+  task automatic clear_and_drain(input bit [1:0] slice, input int group, input bit unsubscribe, input int lead);
     bit [31:0] id;
     bit [31:0] busy [$];
     bit [31:0] other [$];
@@ -1671,7 +1672,7 @@ module obb_tb;
       push_pair(1'b1, best_size_quote(busy[c % busy.size()], c / busy.size()), 1'b1,
                 best_size_quote(other[c % other.size()], c / other.size()));
     end
-    cycles(60);
+    cycles(60 + lead);
     if (unsubscribe) begin
       drop_active(id);
       if (!model.plan_remove(id, 1'b1)) fail("series to unsubscribe not in the plan");
@@ -1754,9 +1755,9 @@ module obb_tb;
       cycles(100);
     end
 
-    // clear row and drain in one commit, on each slice and group
-    for (int n = 0; n < 8; n++) begin
-      clear_and_drain(2'(n % 4), (n + n / 4) % 2, n < 4);
+    // clear row and drain in one commit, on each slice and group, then again a few cycles later in the traffic
+    for (int n = 0; n < 16; n++) begin
+      clear_and_drain(2'(n % 4), (n + n / 4) % 2, n % 8 < 4, (n / 8) * 3);
     end
     end_run();
   endtask
@@ -2222,6 +2223,7 @@ module obb_tb;
     bit [1:0] resp;
     int serial;
     int edges_before;
+    int release_edges;
     start_run(8);
     subscribe(4, 1'b0);
     mode = MODE_RANDOM;
@@ -2235,6 +2237,18 @@ module obb_tb;
     serial = post_read(STATUS);
     cycles(2);
     pulse_reset(1'b1, 1'b1, 8);
+
+    // first access, counted from the release of the joint reset's own synchronizer two core edges later;
+    // the first sample still belongs to the cycle of the release
+    read_accept_edge = 0;
+    serial = post_read(STATUS);
+    cycles(3);
+    release_edges = axi_edges;
+    while (!read_result.exists(serial)) @(axi_edge);
+    if (read_accept_edge - release_edges != AXI_FIRST_EDGE) begin
+      fail($sformatf("first read after the joint reset accepted at AXI edge %0d after the synchronizer's release, expected %0d",
+                     read_accept_edge - release_edges, AXI_FIRST_EDGE));
+    end
     wait_ready(6000);
     subscribe(4, 1'b0);
     cycles(300);
