@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R14 come from the review of the plan and were fixed in the plan. Cases C1 to
 C5 come from a second review of the plan and led to the architecture changes
-A1 to A5, which were reviewed in turn. Each row gives the failing case, its
+A1 to A5, which were reviewed in turn. A6 and A7 are changes made after the
+first sign-off of the top, each reviewed before it was built. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Status is *planned* until that test or run has passed on the design, *passed* when it has, and *open* where it ran and missed.
 
@@ -273,6 +274,39 @@ review of the change looked for.
        derived in the specification.
      - ``reset_both``, four-state run after reset
      - passed
+   * - A6
+     - A register on the four ``clear_busy`` bits where they enter the
+       directory control, driven by the first sign-off of the top:
+       ``u_slice_sw/clear_busy`` reached ``slice_clear`` 33.5 ps late at SS,
+       because the south slices' pins lie about 300 um up the spine from the
+       book clear's other inputs. A fence for the clear registers at that
+       height was tried first and left two round trips of about 560 um. The
+       register delays the busy bits by one cycle. The pulse leaves at edge 0,
+       busy is seen at edge 2 from the south slices and edge 4 from the north
+       through the stations, and the wait state reads it first at edge 9, so
+       the 8-cycle ignore window still covers it. Busy is assumed in reset.
+     - low
+     - Register added, the ignore window kept at 8 cycles.
+     - ``book_clear``, ``reset_core``, ``reset_both``, equivalence, top
+       sign-off
+     - planned
+   * - A7
+     - The clock trunk on a wide rule (0.16 um on M6 and M7) and the top's
+       non-leaf clock nets held to M6 and M7, driven by the first sign-off of
+       the top: at the minimum width the trunk took 342 ps to the slice pins,
+       43% of it wire, and it scaled 1.34 times from SS to FF against 1.56
+       for the registers' tree, which left -42 ps of hold at FF into the lane
+       inputs. The review of the change found the trunk routed partly on M5
+       at the minimum width, the levels balanced only on estimated wires and
+       96 ps apart after extraction, a spacing fault where the wide wire
+       jogged on M7, and a trunk delay that named a net that does not exist.
+     - high
+     - Non-leaf clock nets on M6 and M7 only, the balance redone on the
+       extracted layout in the ECO with buffers at the root, the trunk delay
+       placed before the first trunk buffer, shares of 0.28 ns in the top and
+       0.36 ns in the slice.
+     - flat timing and clock insertion in all placements, top sign-off
+     - planned
 
 Checked and holding
 -------------------

@@ -50,7 +50,8 @@ module obb_directory_control #(
 );
 
   // Settle covers an entry issued just before its credit came back, ignore
-  // covers the clear pulse and clear_busy crossing both spine stations.
+  // covers the clear pulse and clear_busy crossing both spine stations and
+  // the busy register.
   localparam int SETTLE_CYCLES = 4;
   localparam int IGNORE_CYCLES = 8;
 
@@ -90,6 +91,7 @@ module obb_directory_control #(
   logic         sweep_active;
   logic         startup_wait;
   logic         startup_wait_next;
+  logic [3:0]   clear_busy_q;
   logic [10:0]  sweep_index;
   clear_state_t clear_state;
   clear_state_t clear_state_next;
@@ -286,8 +288,21 @@ module obb_directory_control #(
 
   assign status_drained = marker_count == 6'd0;
 
+  // The slices' busy bits are registered where they enter, because the south
+  // slices' pins lie about 300 um up the spine from the state machine's other
+  // inputs, and the slice takes most of the cycle to drive them. Busy is
+  // assumed during reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy_q <= 4'b1111;
+    end
+    else begin
+      clear_busy_q <= clear_busy;
+    end
+  end
+
   // post-reset sweep, then the slices' own ladder clear
-  assign startup_wait_next = startup_wait & (sweep_active | (clear_busy != 4'b0000));
+  assign startup_wait_next = startup_wait & (sweep_active | (clear_busy_q != 4'b0000));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,7 +351,7 @@ module obb_directory_control #(
         end
       end
       default: begin
-        if (clear_busy == 4'b0000) begin
+        if (clear_busy_q == 4'b0000) begin
           clear_state_next = CLEAR_IDLE;
         end
       end

@@ -123,3 +123,36 @@ proc trunk_parasitics {resistance capacitance} {
     }
   }
 }
+
+proc clock_buffer {master name input x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  # the net takes a name of its own, since a netlist reader refuses a cell and a wire of one name
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# The buffer takes the listed load pins of the net on a net of its own, which delays them by one
+# stage.
+proc delay_loads {net loads master name x y} {
+  set output [clock_buffer $master $name $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+
+# The middle of the slices' register arrivals (pin plus the view's insertion) against the mean of
+# the top's core_clk registers, in ps.
+proc balance_difference {} {
+  set arrivals [core_register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set slices [lmap inst [get_cells -filter "ref_name == obb_slice" *] {get_full_name $inst}]
+  set low [tcl::mathfunc::min {*}[lmap name $slices {slice_arrival $name min}]]
+  set high [tcl::mathfunc::max {*}[lmap name $slices {slice_arrival $name max}]]
+  return [expr {($low + $high) / 2 - $mean}]
+}

@@ -52,28 +52,6 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffers -max_s
 
 set clock_net [[$block findBTerm clk] getNet]
 
-proc clock_buffer {master name input x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  # the net takes a name of its own, since a netlist reader refuses a cell and a wire of one name
-  set net [odb::dbNet_create $::block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# The buffer takes the listed load pins of the net on a net of its own, which delays them by one
-# stage.
-proc delay_loads {net loads master name x y} {
-  set output [clock_buffer $master $name $net $x $y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-}
-
 # Trunk from the clk pin up the middle of the spine to a branch point halfway between the south and
 # north slice clock pins, with one leaf buffer near each slice pin.
 set port_box [[$block findBTerm clk] getBBox]
@@ -95,10 +73,11 @@ set branches [dict create \
   south [clock_buffer BUFx24_ASAP7_75t_L clock_branch_south $trunk $spine_x $branch_y]]
 puts [format "cts: trunk up x = %.1f um, branch at y = %.1f um" $spine_x $branch_y]
 
-# The trunk's long runs take a wide rule on M6 and M7, the next width that the layers' width table
-# allows. At the minimum width a 170 um run has about 2.1 kohm, and its wire, not its buffers, then
-# set the trunk's delay, which does not scale between corners as the registers' tree does.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# The trunk takes a wide rule, the next width that each layer's width table allows. At the minimum
+# width a 170 um run has about 2.1 kohm, and its wire, not its buffers, then set the trunk's delay,
+# which does not scale between corners as the registers' tree does. M4 and M5 are widened too,
+# since the router takes parts of the vertical runs on M5 where the spine's M7 is crowded.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
 foreach net [list $trunk {*}[dict values $branches] [$block findNet clock_trunk_0_clock]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -212,15 +191,11 @@ while 1 {
     break
   }
   if {$difference < 0} {
-    set net [$block findNet clock_trunk_0]
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set iterm
-    }]
-    delay_loads $net $loads BUFx12_ASAP7_75t_L clock_trunk_delay_$delays $spine_x 8.0
+    delay_loads $clock_net [list [[$block findInst clock_trunk_0] findITerm A]] BUFx12_ASAP7_75t_L \
+      clock_trunk_delay_$delays $spine_x 8.0
   } else {
     set loads [lmap iterm [$clock_net getITerms] {
-      if {[[$iterm getInst] getName] eq "clock_trunk_0"} continue
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_0"} continue
       set iterm
     }]
     delay_loads $clock_net $loads BUFx12_ASAP7_75t_L clock_register_delay_$delays $spine_x 4.0

@@ -51,13 +51,45 @@ set best_slack -1e9
 # extraction does. A larger hold target would pad those same inputs, which have no setup to spare.
 set setup_target 5.0
 set hold_target 3.0
-while {$setup_slack < $setup_target || $hold_slack < $hold_target} {
+
+# The clock tree stage balances the two levels on estimated wires, and on the extracted layout the
+# slices' registers and the top's came out up to 96 ps apart. The balance is redone here with
+# buffers at the root of whichever side is early, in the first round, before any repair.
+source flow/obb_top/clock.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set difference [balance_difference]
+puts [format "eco: slices and registers %.1f ps apart" $difference]
+set balance_tolerance 15.0
+
+while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
+    ($round == 0 && abs($difference) > $balance_tolerance)} {
   if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
     break
   }
   incr round
   global_route -start_incremental
+  set step 0
+  while {$round == 1 && abs($difference) > $balance_tolerance && $step < 8} {
+    if {$difference < 0} {
+      delay_loads $clock_net [list [[$block findInst clock_trunk_0] findITerm A]] BUFx12_ASAP7_75t_L \
+        clock_trunk_delay_eco_$step $port_x 8.0
+    } else {
+      set loads [lmap iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_trunk_0"} continue
+        set iterm
+      }]
+      delay_loads $clock_net $loads BUFx12_ASAP7_75t_L clock_register_delay_eco_$step $port_x 4.0
+    }
+    incr step
+    set difference [balance_difference]
+    puts [format "eco: %d buffers at the root, slices and registers %.1f ps apart" $step $difference]
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 5

@@ -198,13 +198,6 @@ proc pin_x {name} {
 region stations $station_pattern [expr {$spine_west + $macro_halo}] [expr {$spine_east - $macro_halo}] centre $station_height
 region merge $merge_pattern [expr {$channel_west + $macro_halo}] [expr {$channel_east - $macro_halo}] centre $merge_height
 
-# The book clear's state, timer and pulse register sit at the height of the south slices'
-# clear_busy pins. Left to the placer they joined the rest of the directory control in the south
-# band, and clear_busy then ran down the spine and back up to the pulse register at mid-height.
-set busy_pin [[[ord::get_db_block] findInst u_slice_se] findITerm clear_busy]
-lassign [$busy_pin getAvgXY] found busy_x busy_y
-region clear $clear_pattern [expr {$channel_west + $macro_halo}] [expr {$channel_east - $macro_halo}] \
-  [snap_up [expr {$busy_y / double($dbu) - 1.5}] 0.54] {}
 foreach stream {0 1} {
   region output$stream "^u_merge\\.tob${stream}_" [pin_x tob${stream}_valid] [pin_x tob${stream}_data\[207\]] $output_row {}
 }

@@ -24,7 +24,6 @@ set column_grid 0.432
 # stations and merge register, by hierarchy name, in fences
 set station_pattern {^u_station_n[ew]\.}
 set merge_pattern {^u_merge\.merge_}
-set clear_pattern {^u_directory_control\.(clear_|slice_clear)}
 set station_height 420.0
 set merge_height 200.0
 set output_row 0.54
