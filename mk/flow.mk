@@ -4,6 +4,10 @@ FLOW_THREADS := 8
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# The top's ECO and final timing read the parasitics that OpenROAD extracts from the written DEF,
+# the extraction that the sign-off makes.
+export EXTRACT := openroad -no_init -no_splash -exit
+
 # slice
 
 SLICE := $(BUILD)/obb_slice

@@ -88,41 +88,6 @@ proc report_clock_insertion {report_file} {
   close $channel
 }
 
-# The estimate from global routes gives each wire its layer's minimum width, which makes the wide
-# trunk about 200 ps slower than extraction finds it. Its nets get a pi model of the wide wire
-# instead, from the pins' bounding box, and each load an Elmore delay over its distance.
-proc trunk_parasitics {resistance capacitance} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  foreach net [$block getNets] {
-    if {![regexp {^clock_(trunk|branch)_.*_clock$} [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set x_low $driver_x
-    set x_high $driver_x
-    set y_low $driver_y
-    set y_high $driver_y
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      set x_low [expr {min($x_low, $x)}]
-      set x_high [expr {max($x_high, $x)}]
-      set y_low [expr {min($y_low, $y)}]
-      set y_high [expr {max($y_high, $y)}]
-      lappend loads $iterm [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    }
-    set wire [expr {($x_high - $x_low + $y_high - $y_low) / double($dbu)}]
-    set wire_capacitance [expr {$wire * $capacitance}]
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    sta::set_pi_model $driver_pin [expr {$wire_capacitance / 2}] [expr {$wire * $resistance}] \
-      [expr {$wire_capacitance / 2}]
-    foreach {iterm distance} $loads {
-      set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      sta::set_elmore $driver_pin $load_pin [expr {$distance * $resistance * $wire_capacitance / 2}]
-    }
-  }
-}
 
 proc clock_buffer {master name input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]

@@ -66,21 +66,29 @@ set north_y [tcl::mathfunc::max {*}[lmap {name place} $slice_pins {lindex $place
 set branch_y [expr {($south_y + $north_y) / 2}]
 set spine_x $port_x
 
+# Repeaters stand at most trunk_step apart up the trunk and along each branch. The trunk keeps the
+# minimum width, since the sign-off extraction reads every wire at its layer's own width whatever
+# rule routed it; a wide rule gave 0.84 kohm on a branch in the flow's extraction and 2.9 kohm in
+# the sign-off's.
+set trunk_step 130.0
 set trunk [clock_buffer BUFx24_ASAP7_75t_L clock_trunk_0 $clock_net $spine_x 6.0]
-set trunk [clock_buffer BUFx24_ASAP7_75t_L clock_trunk_1 $trunk $spine_x [expr {$branch_y / 2}]]
-set branches [dict create \
-  north [clock_buffer BUFx24_ASAP7_75t_L clock_branch_north $trunk $spine_x $branch_y] \
-  south [clock_buffer BUFx24_ASAP7_75t_L clock_branch_south $trunk $spine_x $branch_y]]
-puts [format "cts: trunk up x = %.1f um, branch at y = %.1f um" $spine_x $branch_y]
-
-# The trunk takes a wide rule, the next width that each layer's width table allows. At the minimum
-# width a 170 um run has about 2.1 kohm, and its wire, not its buffers, then set the trunk's delay,
-# which does not scale between corners as the registers' tree does. M4 and M5 are widened too,
-# since the router takes parts of the vertical runs on M5 where the spine's M7 is crowded.
-create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
-foreach net [list $trunk {*}[dict values $branches] [$block findNet clock_trunk_0_clock]] {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+set stages [expr {int(ceil(($branch_y - 6.0) / $trunk_step))}]
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set trunk [clock_buffer BUFx24_ASAP7_75t_L clock_trunk_$stage $trunk $spine_x \
+    [expr {6.0 + $stage * ($branch_y - 6.0) / $stages}]]
 }
+set branch_stages [expr {int(ceil(($north_y - $branch_y) / $trunk_step))}]
+set branches {}
+foreach {side end_y} [list north $north_y south $south_y] {
+  set branch [clock_buffer BUFx24_ASAP7_75t_L clock_branch_$side $trunk $spine_x $branch_y]
+  for {set stage 1} {$stage < $branch_stages} {incr stage} {
+    set branch [clock_buffer BUFx24_ASAP7_75t_L clock_branch_${side}_$stage $branch $spine_x \
+      [expr {$branch_y + $stage * ($end_y - $branch_y) / $branch_stages}]]
+  }
+  dict set branches $side $branch
+}
+puts [format "cts: trunk up x = %.1f um in %d stages, branch at y = %.1f um, %d stages to each pair of slices" \
+  $spine_x $stages $branch_y $branch_stages]
 
 # A leaf buffer stands beside its slice pin, or past the directory column where that lies between.
 proc leaf_place {x y} {
@@ -169,11 +177,11 @@ read_sdc $::env(SDC)
 set tolerance 15.0
 set delays 0
 
-# wide M7 wire of the trunk, in kohm and fF per um, from the extracted trunk of the routed top
-set trunk_resistance 0.0025
-set trunk_capacitance 0.22
+# minimum-width M7 wire of the trunk, in kohm and fF per um, with its coupling
+set trunk_resistance 0.0125
+set trunk_capacitance 0.18
 while 1 {
-  # the trunk is estimated with its wide wire, the registers' tree with M5
+  # the trunk is estimated as M7, the registers' tree as M5
   set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
   estimate_parasitics -placement
   set slice_middle [expr {([tcl::mathfunc::min {*}[lmap name [dict keys $slices] {slice_arrival $name min}]] + \

@@ -23,10 +23,15 @@ set_thread_count $::env(THREADS)
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 
+# The layout tool's own extraction read the clock trunk up to 75 ps earlier than the sign-off's
+# did, so the ECO times on the extraction that the sign-off makes of the written DEF.
 proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set def $::report_dir/$name.def
   set spef $::report_dir/$name.spef
-  write_spef $spef
+  write_def $def
+  exec env DEF=$def SPEF=$spef MACRO_LEFS=$::env(SLICE_LEF):$::platform/lef/fakeram7_2048x39.lef \
+    {*}$::env(EXTRACT) flow/extract.tcl >& $::report_dir/$name.extract.log
+  file delete $def
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }

@@ -74,9 +74,10 @@ write_def $::env(DEF)
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL] $::env(NETLIST)
 
 # timing on the extracted layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# as the sign-off extracts the written DEF
 set spef $report_dir/6_final.spef
-write_spef $spef
+exec env DEF=$::env(DEF) SPEF=$spef MACRO_LEFS=$::env(SLICE_LEF):$platform/lef/fakeram7_2048x39.lef \
+  {*}$::env(EXTRACT) flow/extract.tcl >& $report_dir/6_final.extract.log
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }

@@ -22,11 +22,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
-source flow/obb_top/clock.tcl
-
-# wide M7 wire of the trunk, in kohm and fF per um, as in the clock tree stage
-set trunk_resistance 0.0025
-set trunk_capacitance 0.22
 
 # global route, which fails on any overflow
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
@@ -34,7 +29,6 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/rout
 # repair on the global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-trunk_parasitics $trunk_resistance $trunk_capacitance
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
@@ -42,7 +36,6 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-trunk_parasitics $trunk_resistance $trunk_capacitance
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
