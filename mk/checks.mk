@@ -14,7 +14,7 @@ TOP_LAST_DEF ?= $(firstword $(wildcard $(CHECK_TOP)/6_final.def) $(CHECK_TOP)/4_
 .PHONY: checks equiv equiv-slice equiv-top scan-sim scan-sim-slice scan-sim-top x-check figures figures-slice figures-top \
   figures-clock figures-clock-slice figures-clock-top
 
-checks: equiv scan-sim x-check figures
+checks: equiv scan-sim x-check figures flat-timing
 
 # inputs that must exist
 require = @for file in $(1); do test -f $$file || { echo "missing $$file"; exit 1; }; done

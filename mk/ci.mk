@@ -27,7 +27,11 @@ early: flow-ci
 
 ci: test flow-gate early equiv
 
-# every level from a clean checkout to GDS, the project's own checks, then the whole sign-off, slice first
-signoff: slice-gds slice-views top-gds checks
-	signoff run signoff/obb_slice.toml --out $(BUILD)/signoff/obb_slice
-	signoff run signoff/obb_top.toml --out $(BUILD)/signoff/obb_top
+# Every level from a clean checkout to GDS, the project's own checks, then the whole sign-off, slice
+# first. A failed check is reported at the end and does not hold back the sign-off runs.
+signoff: slice-gds slice-views top-gds
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	signoff run signoff/obb_slice.toml --out $(BUILD)/signoff/obb_slice || failed="$$failed obb_slice"; \
+	signoff run signoff/obb_top.toml --out $(BUILD)/signoff/obb_top || failed="$$failed obb_top"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
