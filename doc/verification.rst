@@ -231,8 +231,11 @@ top     30 of 30         18 of 20         695 of 695, 322 of 322       12 runs, 
 slice   30 of 30         20 of 20         154 of 154, 53 of 53         14 runs, 2.7 s
 ======= ================ ================ ============================ ===========================
 
-The slice's own bench alone catches 17 of its 20 control mutants, the
-figure that binds at a release. The run times are the simulators' wall times
+The top's bench alone catches 17 of the slice's 20 control mutants, the
+figure that binds at a release, since the extra bench does not count there.
+After ``clear_busy`` was registered in the directory control (review row A6)
+the top's run was repeated and gave the same figures, with the survivors 100
+and 103. The run times are the simulators' wall times
 of the runs without a mutant, summed, against the 40 s that the mutant check
 allows.
 

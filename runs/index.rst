@@ -23,6 +23,11 @@ r21     top    clock tree     -3.1         -0.0       +0.2     n/a       n/a   s
 r22     top    final (ECO)    +0.8         0.0        -5.5     0         0     82,485         `r22 <r22-top-route.rst>`_
 r30     flat   final          -32.5        -7.7       -18.9    n/a       n/a   n/a            `r30 <r30-flat-timing.rst>`_
 r40     slice  sign-off       +46.1        0.0        +11.9    n/a       0     7,412 um2      `r40 <r40-slice-signoff.rst>`_
+r41     top    sign-off       -33.5        see record -42.4    0         0     see record     `r41 <r41-top-signoff.rst>`_
+r50     both   final          n/a          n/a        n/a      n/a       n/a   n/a            `r50 <r50-clock-stages.rst>`_
+r51     both   final          n/a          n/a        n/a      n/a       n/a   48,398, 81,896 `r51 <r51-netlist-census.rst>`_
+r52     top    final (ECO)    +8.3         0.0        +5.4     0         0     see record     `r52 <r52-clock-trunk.rst>`_
+r53     top    sign-off       -7.8         see record -1.5     0         0     see record     `r53 <r53-top-closure.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.
