@@ -118,9 +118,14 @@ Findings
        tree, 640 to 750 ps against the 650 ps limit.
      - medium
      - The slice clock pin sits at the middle of its edge, the trunk branches
-       at mid-spine, clock buffers are LVT, and the budget is split 0.30 ns
-       in the top and 0.33 ns in the slice.
+       at mid-spine, clock buffers are LVT, and the budget is split 0.28 ns
+       in the top and 0.36 ns in the slice (first 0.30 and 0.33 ns). Three
+       trunk structures were routed (r52). The kept one reaches the slice
+       pins in 378.4 ps as the sign-off extracts it, and the latest sink
+       comes at 713.4 ps, so the limit is missed by 63.4 ps. Skew across both
+       levels is 62.2 ps.
      - insertion and skew script on the flat clock network, every placement
+       (r52, r54)
      - open
    * - R11
      - The shift cycle also carried the level 0 equality, the OR of both

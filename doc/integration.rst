@@ -45,13 +45,12 @@ procedure and hold only for the layouts they were made from.
 modification times and the commit of the checkout. ``README.txt`` in the
 same folder repeats the two rules above.
 
-The target was run on the routed slice of 2026-12-24 03:59 and the routed
-top of 2026-12-24 04:11 with the layout stages held back, so its copying,
-constraint, pin order and manifest steps were exercised but the top's GDS
-merge was not. Written out again by the timer on the same layouts, the
-constraint copies of both levels and both modes gave the same constraints
-as the mode files read through the sign-off procedure. The target has not
-been run from a clean checkout.
+``make handoff`` was run on the layouts of the release run r54, in the clean
+checkout of commit 851fd50 after its layout stages, on 2026-12-24 at 07:20
+UTC. It found every layout stage up to date and wrote 19 views, listed with
+their checksums in ``build/handoff/MANIFEST.txt``. The top's sign-off reads
+the slice's abstract, timing models and GDS in the same run, which is their
+use test.
 
 Placements
 ----------
@@ -59,8 +58,8 @@ Placements
 The slices stand in two columns beside the central spine, the south pair
 above the south band and the north pair above a channel. The slice has its
 pins on its own west edge, so the west pair is placed mirrored to face the
-spine. The figures are from ``build/obb_top/logs/1_floorplan.log`` of
-2026-12-24 04:01.
+spine. The figures are from ``build/obb_top/logs/1_floorplan.log`` of the
+release run r54, commit 851fd50 (2026-12-24 06:55).
 
 ============== ====== ==================== =========== ===================
 instance       number origin (um)          orientation pin edge at x (um)
@@ -84,8 +83,8 @@ the frozen bit order.
 Slice abstract
 --------------
 
-The figures are read from ``build/obb_slice/views/obb_slice.lef`` of
-2026-12-24 03:59.
+The figures are read from ``build/obb_slice/views/obb_slice.lef`` of the
+release run r54, commit 851fd50 (2026-12-24 06:55).
 
 ============= ===============================================================
 item          abstract
@@ -129,9 +128,14 @@ Power
 The top's grid has M7 straps of 0.544 um at a 10.8 um pitch and M8 and M9
 straps of 1.6 um at a 21.6 um pitch over the whole die. Over each slice the
 M7 straps meet the slice's M6 straps and join them to the M8 and M9 mesh, so
-they are the slice's only supply path. In the routed top of 2026-12-24 04:11
-(``build/obb_top/6_final.def``) the M9 straps are the block's supply pins,
-and the chip's grid lands on them.
+they are the slice's only supply path. The top's supply pins are its M9
+straps, as the slice's are its M6 straps, and the chip's grid lands on them.
+In ``build/obb_top/6_final.def`` of the release run r54, commit 851fd50
+(2026-12-24 07:03), ``VDD`` and ``VSS`` have 23 M9 straps each, 1.6 um wide
+and as high as the die, at a 21.6 um pitch. The first ``VSS`` strap is
+centred at x = 2.0 um and the first ``VDD`` strap at x = 5.2 um. The same
+pins also have short shapes on M1, M2, M6 and M8 where the rails and straps
+meet the die edge.
 
 The static IR drop limit is split between the levels because their drops
 add. The shares are the limits of each level's sign-off configuration.
@@ -151,55 +155,96 @@ Clock
 -----
 
 ``core_clk`` enters on ``clk`` at the south edge (x = 241.50 um). The trunk
-runs up the spine and branches to the four slice ``clk`` pins, which sit at
-the middle of each slice's spine edge (y = 193.31 um for the south pair and
-504.35 um for the north pair). Inside each slice a tree of its own runs from
-its ``clk`` pin to its registers and SRAMs. ``axi_clk`` is made in the south
-band by the divider's clock gate and leaves on ``axi_clk_out``, which clocks
-the AXI4-Lite master. The clocks, their modes and the divider are given in
-*Oshun-OBB specification*, section Clocks.
+runs up the middle of the spine on minimum-width wire, with repeaters at most
+130 um apart. Three stages take it up the spine to a branch point at
+y = 348.8 um, and on each branch a branch buffer and one repeater carry it to
+a pair of slices. A leaf buffer beside each slice drives the slice's ``clk``
+pin, which sits at the middle of its spine edge (y = 193.31 um for the south
+pair and 504.35 um for the north pair). Inside each slice a tree of its own
+runs from its ``clk`` pin to its registers and SRAMs. ``axi_clk`` is made in
+the south band by the divider's clock gate and leaves on ``axi_clk_out``,
+which clocks the AXI4-Lite master. The clocks, their modes and the divider
+are given in *Oshun-OBB specification*, section Clocks.
+
+The top's own registers are balanced against the middle of the slices'
+register arrivals by buffers at the root of the top's register tree. The
+clock tree stage strikes this balance on estimated wires. The ECO measures it
+again on the extracted layout and adds buffers at the root of whichever side
+is early, before any repair. In the release run r54 the clock tree stage
+placed eight of these buffers (``build/obb_top/logs/5_cts.log`` of
+2026-12-24 06:57). The ECO then found the two sides 66.2 ps apart and added
+three more, which left the middle of the slices' registers 4.1 ps ahead of
+the mean of the top's (``build/obb_top/logs/6_2_eco.log`` of
+2026-12-24 07:03).
 
 The figures below change with every rebuild of either level's clock tree.
-They are those of the files named, at the dates given, and must be read again
-from the same files after each rebuild. Arrivals are late arrivals at
-SS with the 5% derate and extracted wires, counted from ``clk`` at the top and
-from the slice's ``clk`` pin in the slice. The 650 ps and 765 ps limits are
-those of *Oshun-OBB specification*, section Clocks. The core limit is split
-into 280 ps for the top's trunk and 360 ps for the slice's tree in the flow
-scripts, and the slice log named below was written against the former slice
-share of 330 ps.
+They are those of the release run r54, commit 851fd50, read from the files
+named at the dates given, and must be read again from the same files after
+each rebuild. Arrivals are late arrivals at SS with the 5% derate and
+extracted wires, counted from ``clk`` at the top and from the slice's ``clk``
+pin in the slice. The 650 ps and 765 ps limits and the shares of the core
+limit, 0.28 ns for the top's trunk up to a slice ``clk`` pin and 0.36 ns for
+the slice's tree, are those of *Oshun-OBB specification*, section Clocks.
 
-===================================== ============== ======== =========================================
+===================================== ============== ======== =============================================
 figure                                value          limit    source
-===================================== ============== ======== =========================================
-trunk and branch                      x = 241.5 um,           ``build/obb_top/logs/5_cts.log`` of
-                                      branch at               2026-12-24 04:03
-                                      y = 348.8 um
-``clk`` to a slice ``clk`` pin        219.1 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
-                                      222.3 ps                of 2026-12-24 04:11
+===================================== ============== ======== =============================================
+trunk and branches                    x = 241.5 um,           ``build/obb_top/logs/5_cts.log`` of
+                                      3 stages,               2026-12-24 06:57
+                                      branch at
+                                      y = 348.8 um,
+                                      2 stages to
+                                      each pair
+``clk`` to a slice ``clk`` pin        370.4 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
+                                      380.3 ps                of 2026-12-24 07:04
 slice ``clk`` pin to its registers    303.3 to       360 ps   ``build/obb_slice/logs/6_final.log`` of
-                                      339.3 ps,               2026-12-24 03:59
+                                      339.3 ps,               2026-12-24 06:54
                                       mean 316.5 ps
 slice ``clk`` pin to its SRAMs        293.3 to       360 ps   the same slice log
                                       335.0 ps
-``clk`` to the top's ``core_clk``     450.1 to       650 ps   ``final_insertion.rpt`` as above
-registers                             497.5 ps,
-                                      mean 479.6 ps
-``clk`` to the slice registers,       478.2 to       650 ps   ``final_insertion.rpt`` as above
-through the slice timing models       539.5 ps
-``clk`` to the ``axi_clk`` registers  450.9 to       765 ps   ``final_insertion.rpt`` as above
-                                      453.6 ps
-``clk`` to ``axi_clk_out``            451.9 ps                ``final_insertion.rpt`` as above
-insertion and skew across both levels 539.5 ps,      650 ps,  ``final_insertion.rpt`` as above
-                                      89.4 ps        120 ps
-===================================== ============== ======== =========================================
+``clk`` to the top's ``core_clk``     645.9 to       650 ps   ``final_insertion.rpt`` as above
+registers                             683.8 ps,
+                                      mean 667.4 ps
+``clk`` to the slice registers,       629.2 to       650 ps   ``final_insertion.rpt`` as above
+through the slice timing models       697.6 ps
+``clk`` to the ``axi_clk`` registers  645.9 to       765 ps   ``final_insertion.rpt`` as above
+                                      655.6 ps
+``clk`` to ``axi_clk_out``            637.3 ps                ``final_insertion.rpt`` as above
+insertion and skew across both levels 697.6 ps,      650 ps,  ``final_insertion.rpt`` as above
+                                      68.3 ps        120 ps
+flat, ``clk`` to the latest slice     378.4 ps       280 ps   ``build/flat/summary.txt`` of
+``clk`` pin (``u_slice_sw``)                                  2026-12-24 07:11
+flat, latest ``core_clk`` register    713.4 ps       650 ps   the same flat summary
+flat, ``core_clk`` skew over 57,760   62.2 ps        120 ps   the same flat summary
+registers of both levels
+flat, ``axi_clk`` insertion and skew  655.6 ps,      765 ps,  the same flat summary
+                                      9.7 ps         120 ps
+===================================== ============== ======== =============================================
+
+The core insertion misses its limit. Flat timing of both levels puts the
+latest ``core_clk`` register, a register of ``u_slice_sw``, 713.4 ps after
+``clk``, 63.4 ps over the 650 ps limit. The trunk brings ``clk`` to the
+latest slice ``clk`` pin at 378.4 ps, 98.4 ps over its share of 280 ps,
+while the slice's tree stays within its share of 360 ps. The top's own
+registers, which are balanced against the slices, reach 683.8 ps in the
+top's final report and miss the limit too. The skew across both levels and
+the ``axi_clk`` insertion are met. The flat insertion and the slice pin
+arrival stand in the pending list of the sign-off configuration with these
+figures.
 
 The slice's own tree was timed with the slice's constraints and the top's
 tree with the slice's timing models, so the two sources differ on where the
-slice registers lie. ``cts_insertion.rpt`` in the same folder gives the top's
-figures on the wires estimated at the clock tree stage, and ``make
-figures-clock`` measures insertion and skew on the flat clock network of both
-routed levels (*Own checks*).
+slice registers lie. ``cts_insertion.rpt`` in the same folder and the
+slice's ``build/obb_slice/logs/5_cts.log`` (2026-12-24 06:56 and 06:52) give
+each level's figures on the wires estimated at the clock tree stage. They
+put the slice pins at 304.1 to 313.8 ps and the insertion at 630.6 ps at the
+top, and the slice's registers at 316.8 to 340.2 ps. On the extracted layout
+the trunk reaches the slice pins 57 to 76 ps later than it was estimated.
+``make figures-clock`` measures insertion and skew on the flat clock network
+of both routed levels (*Own checks*). On the release layouts it read 713.4
+ps of insertion and 67.5 ps of skew over every register and SRAM clock pin
+of both levels, and failed on the insertion
+(``build/checks/figures/clock_top.log`` of 2026-12-24 07:10).
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -279,17 +324,16 @@ top chains slice pins               length in flops
 8 to 15    ``u_slice_se`` 0 to 7    as for ``u_slice_sw``
 16 to 23   ``u_slice_nw`` 0 to 7    as for ``u_slice_sw``
 24 to 31   ``u_slice_ne`` 0 to 7    as for ``u_slice_sw``
-32 to 35   top registers            5,896 on chains 32 and 34, 5,897 on 33
-                                    and 35
+32 to 35   top registers            5,897 on chains 32 to 34, 5,898 on 35
 ========== ======================== ==========================================
 
-The lengths are those that the scan stitching printed in
-``build/obb_slice/logs/4_place.log`` of 2026-12-24 03:57 and
-``build/obb_top/logs/4_place.log`` of 2026-12-24 04:02. The chains are
-stitched by location in the layout flow after a first global placement. The
-kit's scan flops have only an inverting output, so a chain with an odd number
-of flops shifts out the complement of what it shifted in. The SRAM macros
-are not on the chains.
+The lengths are those that the scan stitching printed in the release run
+r54, commit 851fd50, in ``build/obb_slice/logs/4_place.log`` of 2026-12-24
+06:52 and ``build/obb_top/logs/4_place.log`` of 2026-12-24 06:56. The chains
+are stitched by location in the layout flow after a first global placement.
+The kit's scan flops have only an inverting output, so a chain with an odd
+number of flops shifts out the complement of what it shifted in. The SRAM
+macros are not on the chains.
 
 Keep-outs
 ---------
@@ -310,6 +354,7 @@ slice orientation              R0 or MY only, so that the pin edge faces the spi
 ============================== =================================================================
 
 The values are those of the top's floorplan settings and floorplan script.
-The figures in this document rest on the routed layouts named in each section
-and are not sign-off results. Whether each level is signed off is recorded in
-the pending list of the sign-off configuration and in the run records.
+The figures in this document rest on the layouts of the release run r54
+named in each section and are not sign-off results. Whether each level is
+signed off is recorded in the pending list of the sign-off configuration and
+in the run records.

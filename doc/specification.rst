@@ -519,20 +519,23 @@ skew between registers, across both levels  0.12         limit
 =========================================== ============ =============
 
 The clock trunk runs up the spine from ``clk`` and branches at mid-height to
-the four slice clock pins, about 150 um each. Its long runs are on M6 and M7
-at 0.16 um, five times the minimum width, because at the minimum width the
-wire of a 170 um run (about 2.1 kohm) set most of the trunk's delay, and a
-wire's delay does not fall at the fast corner as a buffer's does. The top's
-own registers are balanced against the middle of the slices' register
-arrivals by a chain of buffers at the root of the register tree. Clock
-buffers are LVT.
+the four slice clock pins, about 150 um each. It is minimum-width wire with a
+BUFx24 repeater at most 130 um apart: three stages up the spine, a branch
+buffer and one repeater on each branch, and a leaf buffer beside each slice
+pin. A wide rule would have been faster, but the sign-off's extraction reads
+every wire at its layer's own width. The top's own registers are balanced
+against the middle of the slices' register arrivals by a chain of buffers at
+the root of the register tree, first on estimated wires in the clock tree
+stage and again on the extracted layout in the ECO. Clock buffers are LVT.
 
 The two shares add to 0.64 ns and leave 0.01 ns of the core limit. They were
 first 0.30 ns for the trunk and 0.33 ns for the slice. The slice's tree of
-nine stages to its SRAM clock pins took 0.34 ns in every layout, and the wide
-trunk brought the trunk from 0.34 ns to 0.22 ns (runs r50 and r52), so the
-trunk's share was lowered and the slice's raised. The skew limit lets one set
-of slice port budgets hold in all four placements.
+nine stages took 0.34 ns to its latest sink in every layout, so the slice's
+share was raised to 0.36 ns and the trunk's lowered to 0.28 ns, which a wide
+trunk met (0.22 ns) and the minimum-width trunk does not (0.38 ns as the
+sign-off extracts it, run r52). The core limit is therefore missed, and the
+miss is listed as open. The skew limit lets one set of slice port budgets
+hold in all four placements.
 
 Resets
 ------

@@ -120,6 +120,10 @@ top's registers with wire (a branch of about the trunk's length) in place of
 the delay buffers, or repeaters halfway along the three long trunk stages,
 which would shorten the part of the trunk that does not scale.
 
+Repeaters were taken up in r52, which rebuilt the trunk with repeaters at
+most 130 um apart. The same report on the layouts of the release run r54 is
+given there, in section Stage by stage after the rework.
+
 What was not checked
 --------------------
 

@@ -134,6 +134,64 @@ run does not measure it. The scan chains take 24% of the slice's hold buffers
 and 52% of the top's. They serve only the shift mode, in which a chain
 joins a flop's output straight to the next flop's scan input.
 
+Release layouts
+---------------
+
+``make netlist-census`` was run again on 2026-12-24 at 07:14 UTC on copies
+of the layouts of the release run r54, commit 851fd50, through its variables
+``REPORT_SLICE``, ``REPORT_TOP``, ``REPORT_SLICE_VIEWS`` and ``REPORT_DIR``.
+The figures below are from its reports ``netlist_census_obb_slice.txt`` and
+``netlist_census_obb_top.txt`` of 07:14. The copies keep the build files'
+dates, and the reports list each input with its date and checksum:
+
+======= ================================================== =================
+level   build file of run r54                              date (UTC)
+======= ================================================== =================
+slice   ``obb_slice/synth/obb_slice.v``                    2026-12-24 06:51
+slice   ``obb_slice/6_final.def``, ``obb_slice/6_final.v`` 2026-12-24 06:54
+top     ``obb_top/synth/obb_top.v``                        2026-12-24 06:55
+top     ``obb_top/6_final.def``, ``obb_top/6_final.v``     2026-12-24 07:03
+top     ``obb_slice/views/obb_slice.lef``                  2026-12-24 06:55
+======= ================================================== =================
+
+======================================== ======== ========== ========= ==========
+class                                    slice    slice area top       top area
+======================================== ======== ========== ========= ==========
+synthesized cells                        34,193   5,207.95   58,991    11,157.90
+unchanged                                18,616   0          18,823    0
+scan flop swaps                          8,591    +647.64    23,589    +1,764.94
+resized or other Vt                      5,872    +41.29     15,603    +40.61
+removed, buffers and inverters           -498     -23.26     -293      -49.03
+removed, other logic                     -615     -70.38     -683      -84.52
+removed, tie cells                       -1       -0.04      0         0
+added, hold buffers                      7,244    586.41     9,608     758.60
+added, setup repair buffers              5,988    423.94     8,637     888.45
+added, setup repair, rebuilt logic       745      83.92      1,264     151.89
+added, clock tree, tree builder          1,025    392.06     2,205     915.89
+added, clock tree, scripted buffers      24       5.60       31        9.48
+added, design repair buffers             291      29.00      2,424     222.37
+added, port buffers                      2        0.20       26        2.13
+added, tie cells                         0        0          27        1.18
+final, without physical cells            48,398   7,324.34   82,237    15,779.88
+net change                               +14,205  +2,116.39  +23,246   +4,621.98
+tap cells                                704      20.53      3,620     105.56
+row end cells                            9,936    289.73     4,880     142.30
+fillers                                  589,415  16,957.78  1,249,283 36,231.33
+======================================== ======== ========== ========= ==========
+
+The slice's census is the same as in the first census, class by class. The
+top has 73 more synthesized cells than in the first census, 3 of them
+registers (23,597), and 1,882 clock gates as before. The flow now adds
+24,222 cells to it and removes 976. Its 31 scripted clock buffers are the
+three trunk stages, two buffers on each branch, the four slice leaf buffers,
+the four SRAM leaf buffers, eleven delay buffers at the root of the register
+tree (eight from the clock tree stage and three from the ECO) and five ahead
+of ``axi_clk_out``. The top's placement stage now puts port buffers at 35
+ports, the scan outputs and the AXI readies, and 26 of them keep their names
+to the final layout, so port buffers are no longer made by the slice's clock
+tree stage alone. Hold buffers grew by 322 to 9,608, of which 4,915 (51%)
+end at scan inputs and 120 at SRAM inputs.
+
 What was not checked
 --------------------
 

@@ -53,8 +53,9 @@ pin) the slice pins came at 352 to 359 ps, with the buffers' input
 capacitance now setting the delay. At 130 um (three stages up the spine, six
 buffers to a pin) the clock tree stage estimated 304 to 314 ps and the
 extraction that the sign-off makes gave 370 to 380 ps. Both extractions now
-agree on the wire widths, and the trunk scales between corners like the
-registers' tree. This is the structure kept.
+agree on the wire widths, and the trunk scales 1.39 times between the
+corners, closer to the registers' trees (1.58 and 1.59) than the 1.34 of r50.
+This is the structure kept.
 
 Balance and insertion
 ---------------------
@@ -92,3 +93,71 @@ earliest and latest registers rather than their mean.
 
 The clock tree reports of each level are ``build/reports/clock_stages_*.txt``
 (``make clock-stages``). Only the latest sinks were traced there.
+
+Stage by stage after the rework
+-------------------------------
+
+``make clock-stages`` was run on 2026-12-24 at 07:14 UTC on copies of the
+layouts of the release run r54, commit 851fd50, through its variables
+``REPORT_SLICE``, ``REPORT_TOP``, ``REPORT_SLICE_VIEWS`` and ``REPORT_DIR``.
+The inputs were the slice's ``6_final.odb`` and ``reports/6_final.spef`` of
+06:54, the top's of 07:03 and 07:04, and the slice views of 06:55. The
+figures are from its reports ``clock_stages_obb_top.txt`` and
+``clock_stages_obb_slice.txt`` of 07:14. Times are in ps, with the late
+derate of 1.05 at both corners, as in r50.
+
+From ``clk`` to ``u_slice_sw/clk``, the latest of the four slice pins:
+
+===== ========================== ======= ======= ======= ======= ======= ======= =====
+stage driver                     wire um SS cell SS wire SS at   FF cell FF wire SS/FF
+===== ========================== ======= ======= ======= ======= ======= ======= =====
+0     ``clk`` port               7.9     0.0     9.6     9.6     0.0     5.1     1.88
+1     ``clock_trunk_0``          118.1   31.2    24.8    65.6    17.3    24.5    1.34
+2     ``clock_trunk_1``          114.5   44.9    26.1    136.6   26.8    25.5    1.36
+3     ``clock_trunk_2``          115.3   44.3    34.4    215.4   26.5    34.1    1.30
+4     ``clock_branch_south``     78.4    47.7    16.0    279.2   28.3    15.6    1.45
+5     ``clock_branch_south_1``   109.4   39.4    19.9    338.4   23.6    19.8    1.37
+6     ``clock_u_slice_sw``       27.1    40.0    1.8     380.3   24.5    2.0     1.58
+===== ========================== ======= ======= ======= ======= ======= ======= =====
+
+Every buffer is a BUFx24 (LVT). The path has 570.7 um of wire, mostly on M7,
+and takes 247.6 ps in cells and 132.7 ps in wires at SS (35% wire), against
+147.1 ps and 126.5 ps at FF. It arrives at 273.6 ps at FF, so it scales 1.39
+in all, with 1.68 for the cells and 1.05 for the wires. In r50 the two-stage
+trunk had 565 um of wire, 44% of its delay in wire, and scaled 1.34. Each of
+the three trunk stages now drives 114 to 118 um and takes 25 to 34 ps of
+wire, against 172 to 231 um and 41 to 50 ps for the long stages of r50. The
+two extra repeaters cost more cell delay than the shorter wires save, so the
+trunk is 36 ps later at SS than in r50 (380.3 against 343.9 ps). The north
+pins come at 370.4 and 370.9 ps.
+
+======================================================== ======== ========
+figure (ps)                                              SS       FF
+======================================================== ======== ========
+``clk`` to ``u_slice_sw/clk`` (top), share 0.28 ns       380.3    273.6
+slice ``clk`` pin to its latest register, share 0.36 ns  333.6    211.0
+sum, to the latest slice register                        713.9    484.6
+latest top register (``u_merge.merge_valid[1]``)         683.8    429.3
+latest slice register after the latest top register      30.1     55.3
+======================================================== ======== ========
+
+The slice's figure is its latest register
+(``g_group[1].u_group.u_bid.take_upper_q[3]``), less the 5.7 ps (SS) and
+3.1 ps (FF) of the driving cell at its ``clk`` port. The sum pairs the two
+levels' layouts and is not a flat measurement. The flat timing of the
+release run (``build/flat/summary.txt`` of 2026-12-24 07:11) read 713.4 ps
+at the same register. The top's register path now begins with eleven BUFx12
+delay buffers at its root, eight from the clock tree stage and three from
+the ECO, which take 263.0 ps at SS and 156.7 ps at FF (1.68). The register
+tree behind them takes 411.3 ps at SS and 267.5 ps at FF (1.54).
+
+The gap between the latest slice register and the latest top register still
+opens at FF, by 25.2 ps against 18.8 ps in r50. The trunk scales better than
+before, but the root of the top's register path is now longer and made only
+of cell delay. Flat hold at FF is met (+2.6 ps) after the ECO's hold repair
+on the extracted layout.
+
+The sentence on the trunk's scaling in section Repeaters at the minimum width
+was corrected from this report. It said that the trunk scaled between the
+corners like the registers' tree, and the report gives 1.39 for the trunk
+against 1.58 for the slice's register path and 1.59 for the top's.
