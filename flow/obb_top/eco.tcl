@@ -23,6 +23,55 @@ set_thread_count $::env(THREADS)
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 
+# On the same parasitics the sign-off's timer read the directory SRAMs' clock path 24 ps later
+# than this one (r53), and the registers that take the SRAMs' read data missed setup by 7.8 ps
+# there where this timer saw +10.2 ps. Here, in the ECO alone, those registers' clock pins take
+# that difference as extra setup uncertainty; the constraints stay as they are.
+proc sram_read_clock_pins {} {
+  set front {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  # forward through logic to the first flops
+  set seen [dict create]
+  set pins {}
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[dict exists $seen [$inst getName]] || [$master isBlock]} continue
+        dict set seen [$inst getName] 1
+        if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+          lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+set read_clock_pins [sram_read_clock_pins]
+if {[llength $read_clock_pins] == 0} {
+  error "eco: no registers behind the directory SRAMs"
+}
+set_clock_uncertainty -setup [expr {24 + 24}] $read_clock_pins
+set_clock_uncertainty -hold 8 $read_clock_pins
+puts "eco: [llength $read_clock_pins] registers behind the directory SRAMs take 24 ps more setup uncertainty"
+
 # The layout tool's own extraction read the clock trunk up to 75 ps earlier than the sign-off's
 # did, so the ECO times on the extraction that the sign-off makes of the written DEF.
 proc extract {name} {
