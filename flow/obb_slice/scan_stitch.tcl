@@ -44,20 +44,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $tie
   }
   $port disconnect
+  $port connect $previous
   if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
     odb::dbNet_destroy $tied
   }
-  # A port buffer drives the pin, so the top's wire beyond the pin is not left to the last scan
-  # flop: at the top the south slices' scan_out pins face the directory SRAM columns, and the wire
-  # to the first buffer past the column had 0.338 ns of slew from the flop alone.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
-  set driven [odb::dbNet_create $block scan_out_drive_$chain]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $driven
-  $port connect $driven
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
   puts "scan: chain $chain has [llength $order] flops"
   set start $end
 }
