@@ -145,6 +145,12 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
     puts [format "eco: %d buffers at the root, slices and registers %.1f ps apart" $step $difference]
   }
   repair_design -slew_margin 10 -cap_margin 10
+  # The scan enable's tree was last repaired on the placement's estimate, under the case analysis
+  # of the functional mode; on the extracted wires its ends reached 0.354 ns at the merge register
+  # (r55), so it is repaired here with the case analysis lifted, as at placement.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 5
   detailed_placement
