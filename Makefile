@@ -3,6 +3,11 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD := build
 
+# the flow's platform and the Python that carries the klayout module, where the shell names neither
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
