@@ -1,15 +1,15 @@
 name,figure,value
 obb_slice,bench_quotes_per_cycle,2
 obb_slice,bench_tob_latency_cycles,14
-obb_slice,cell_area_um2,7412.47
+obb_slice,cell_area_um2,7432.62
 obb_slice,core_area_um2,61837.9
 obb_slice,die_area_um2,61837.9
 obb_slice,excepted_endpoints,16
 obb_slice,exceptions,4
-obb_slice,hold_slack_ns,0.011926
+obb_slice,hold_slack_ns,0.011085
 obb_slice,period_ns,0.8
-obb_slice,power_mw,215.875
-obb_slice,setup_slack_ns,0.046105
-obb_slice,synth_cells,33652
+obb_slice,power_mw,215.507
+obb_slice,setup_slack_ns,0.021121
+obb_slice,synth_cells,34193
 obb_slice,timed_endpoints,42850
-obb_slice,wire_length_um,791747
+obb_slice,wire_length_um,760552
