@@ -148,6 +148,9 @@ $(HANDOFF)/README.txt: mk/handoff.mk
 # layout stage. Both DEF files must exist.
 PIN_ORDER_TOP_DEF ?= $(TOP)/6_final.def
 PIN_ORDER_SLICE_DEF ?= $(SLICE)/6_final.def
+# the run and commit that made them, named in the document when given
+PIN_ORDER_SOURCE ?=
 
 pin-order:
-	python3 scripts/pin_order.py --top-def $(PIN_ORDER_TOP_DEF) --slice-def $(PIN_ORDER_SLICE_DEF) --out doc/pin_order.rst
+	python3 scripts/pin_order.py --top-def $(PIN_ORDER_TOP_DEF) --slice-def $(PIN_ORDER_SLICE_DEF) --out doc/pin_order.rst \
+	  $(if $(PIN_ORDER_SOURCE),--source "$(PIN_ORDER_SOURCE)")

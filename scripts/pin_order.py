@@ -288,8 +288,12 @@ def placement_table(top, slice_design, slice_edge, slice_pins):
                   "south to north"], rows)
 
 
+SOURCE = ""
+
+
 def stamp(path):
-    return time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path)))
+    text = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path)))
+    return f"{SOURCE}, {text}" if SOURCE else text
 
 
 def document(top, slice_design):
@@ -335,7 +339,10 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default="", help="the run and commit that made the layouts")
     arguments = parser.parse_args()
+    global SOURCE
+    SOURCE = arguments.source
     try:
         top = read_def(arguments.top_def, SLICES)
         slice_design = read_def(arguments.slice_def)
