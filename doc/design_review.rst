@@ -293,8 +293,8 @@ review of the change looked for.
      - low
      - Register added, the ignore window kept at 8 cycles.
      - ``book_clear``, ``reset_core``, ``reset_both``, equivalence, top
-       sign-off
-     - planned
+       sign-off (r54, r56: no ``clear_busy`` path among the misses)
+     - passed
    * - A7
      - The clock trunk on a wide rule (0.16 um on M6 and M7) and the top's
        non-leaf clock nets held to M6 and M7, driven by the first sign-off of
@@ -306,12 +306,18 @@ review of the change looked for.
        96 ps apart after extraction, a spacing fault where the wide wire
        jogged on M7, and a trunk delay that named a net that does not exist.
      - high
-     - Non-leaf clock nets on M6 and M7 only, the balance redone on the
-       extracted layout in the ECO with buffers at the root, the trunk delay
-       placed before the first trunk buffer, shares of 0.28 ns in the top and
-       0.36 ns in the slice.
-     - flat timing and clock insertion in all placements, top sign-off
-     - planned
+     - The wide rule and the layer limit were built and dropped (r52): the
+       router still put branches on M5, and the sign-off's extraction reads
+       every wire at its layer's own width, so a wide trunk balanced in the
+       flow came 75 ps late at sign-off. Kept: a minimum-width trunk with
+       repeaters at most 130 um apart, which scales 1.39 times between the
+       corners, the balance redone on the extracted layout in the ECO with
+       buffers at the root, the trunk delay placed before the first trunk
+       buffer, shares of 0.28 ns in the top and 0.36 ns in the slice.
+     - flat timing and clock insertion in all placements, top sign-off.
+       Hold at FF into the lane inputs is met in both (r54, r56); the
+       insertion stays open under R10.
+     - open
 
 Checked and holding
 -------------------
