@@ -28,6 +28,13 @@ r50     both   final          n/a          n/a        n/a      n/a       n/a   n
 r51     both   final          n/a          n/a        n/a      n/a       n/a   48,398, 81,896 `r51 <r51-netlist-census.rst>`_
 r52     top    final (ECO)    +8.3         0.0        +5.4     0         0     see record     `r52 <r52-clock-trunk.rst>`_
 r53     top    sign-off       -7.8         see record -1.5     0         0     see record     `r53 <r53-top-closure.rst>`_
+r54     slice  sign-off       +36.3        0.0        +10.6    n/a       0     7,324 um2      `r54 <r54-release-baseline.rst>`_
+r54     top    sign-off       -7.8         see record -1.5     0         0     see record     `r54 <r54-release-baseline.rst>`_
+r55     slice  sign-off       +14.7        0.0        met      n/a       0     7,671 um2      `r55 <r55-scan-buffer-straps.rst>`_
+r55     top    sign-off       -0.4         see record met      n/a       n/a   see record     `r55 <r55-scan-buffer-straps.rst>`_
+r55     flat   final          -0.2         see record -34.4    n/a       n/a   n/a            `r55 <r55-scan-buffer-straps.rst>`_
+r56     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r56 <r56-release.rst>`_
+r56     flat   final          +1.2         0.0        -22.8    n/a       n/a   n/a            `r56 <r56-release.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.
