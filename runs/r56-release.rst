@@ -134,3 +134,16 @@ constraints took 69 minutes in one thread, and the shift-mode audit, the
 static IR drop, routing, clocks, goals and record had not finished at the
 time of writing.
 
+The IR check alone (``signoff run signoff/obb_top.toml --only ir``, same
+checkout and layout, 2,471 s) fails on VSS::
+
+    FAIL  ir           1 of 2 items passed, 2471 s
+            fail drop/VSS: 2.8496 % (at most 2.2), 19.9 mV at u_slice_se (318.687, 193.429)
+
+VDD passes at 2.1829%, 15.3 mV at ``u_slice_nw`` (167.719, 504.514). Both
+worst points lie inside slices near their spine edges, where a slice's
+current enters from the top's M7 straps. r53 read 1.56% on VDD on the
+earlier top, and no VSS figure of the top had been read before. Why VSS
+reads 0.7 points above VDD on a mesh drawn alike for both was not analysed
+in this session.
+
