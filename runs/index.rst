@@ -34,7 +34,9 @@ r55     slice  sign-off       +14.7        0.0        met      n/a       0     7
 r55     top    sign-off       -0.4         see record met      n/a       n/a   see record     `r55 <r55-scan-buffer-straps.rst>`_
 r55     flat   final          -0.2         see record -34.4    n/a       n/a   n/a            `r55 <r55-scan-buffer-straps.rst>`_
 r56     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r56 <r56-release.rst>`_
+r56     top    sign-off       -1.6         -0.0       +0.2     n/a       0     83,638         `r56 <r56-release.rst>`_
 r56     flat   final          +1.2         0.0        -22.8    n/a       n/a   n/a            `r56 <r56-release.rst>`_
+r57     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r57 <r57-slice-release.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.
