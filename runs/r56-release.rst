@@ -129,18 +129,43 @@ miss. The only timing miss left in the top is the 1.6 ps on three address
 paths into a directory SRAM, which the ECO had read at about +4.9 ps.
 
 The record outputs have 87.2 ps of setup slack at SS (``tob0_data[56]``),
-and the worst AXI output hold is +37.0 ps. The functional audit of the
-constraints took 69 minutes in one thread, and the shift-mode audit, the
-static IR drop, routing, clocks, goals and record had not finished at the
-time of writing.
+and the worst AXI output hold is +37.0 ps. The run ended at 21:00 UTC, after 17,215 s, with SIGNOFF FAIL: 24 checks
+passed, five failed and five had nothing to judge. Besides the two above,
+the later checks gave:
 
-The IR check alone (``signoff run signoff/obb_top.toml --only ir``, same
-checkout and layout, 2,471 s) fails on VSS::
+=========== ===================================================================
+check       result
+=========== ===================================================================
+exceptions  pass, 3 of 3
+constrained pass, 19 of 19
+clocks      pass, 16 of 16
+sdc         pass, 22 of 22 (each mode's constraint audit took about 70 minutes
+            in one thread)
+routing     pass, 6 of 6
+goals       pass, 3 of 3 (latency 14 cycles, 2 quotes a cycle, die area
+            319,127 um2)
+ir          fail, VSS 2.85% against 2.2%, VDD 2.18%
+levels      fail, because the slice's report of this run said FAIL (its
+            ``record`` check); the slice passes in r57
+record      error, ``runs/signoff.csv`` had no row for ``obb_top``
+=========== ===================================================================
 
-    FAIL  ir           1 of 2 items passed, 2471 s
+::
+
+    FAIL  ir           1 of 2 items passed, 15900 s
             fail drop/VSS: 2.8496 % (at most 2.2), 19.9 mV at u_slice_se (318.687, 193.429)
+    SIGNOFF FAIL obb_top (not signed off): 24 passed; failed: ir, slack, electrical, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-VDD passes at 2.1829%, 15.3 mV at ``u_slice_nw`` (167.719, 504.514). Both
+The top's figures are now recorded in ``runs/signoff.csv`` from this run's
+report: setup -1.579 ps, hold +0.221 ps, cell area 15,960 um2, 83,638 placed
+cells, wire length 1,285,040 um, power 918.1 mW, 101,255 timed endpoints.
+With those rows, r57's slice and the stale pending rows removed, a whole run
+of this layout should fail only on the setup and IR rows, which the pending
+list holds, and so end SIGNOFF OPEN. That run was not made, since the top's
+sign-off takes nearly five hours.
+
+The IR check was also run alone on the same layout
+(``--only ir``, 2,471 s) and gave the same figures. VDD passes at 2.1829%, 15.3 mV at ``u_slice_nw`` (167.719, 504.514). Both
 worst points lie inside slices near their spine edges, where a slice's
 current enters from the top's M7 straps. r53 read 1.56% on VDD on the
 earlier top, and no VSS figure of the top had been read before. Why VSS
