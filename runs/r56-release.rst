@@ -164,11 +164,10 @@ of this layout should fail only on the setup and IR rows, which the pending
 list holds, and so end SIGNOFF OPEN. That run was not made, since the top's
 sign-off takes nearly five hours.
 
-The IR check was also run alone on the same layout
-(``--only ir``, 2,471 s) and gave the same figures. VDD passes at 2.1829%, 15.3 mV at ``u_slice_nw`` (167.719, 504.514). Both
-worst points lie inside slices near their spine edges, where a slice's
-current enters from the top's M7 straps. r53 read 1.56% on VDD on the
-earlier top, and no VSS figure of the top had been read before. Why VSS
-reads 0.7 points above VDD on a mesh drawn alike for both was not analysed
-in this session.
-
+The IR check was also run alone on the same layout (``--only ir``, 2,471 s)
+and gave the same figures. VDD passes at 2.1829%, 15.3 mV at ``u_slice_nw``
+(167.719, 504.514). Both worst points lie inside slices near their spine
+edges, where a slice's current enters from the top's M7 straps. r53 read
+1.56% on VDD on the earlier top, and no VSS figure of the top had been read
+before. Why VSS reads 0.7 points above VDD on a mesh drawn alike for both
+was not analysed.
