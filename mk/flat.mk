@@ -2,7 +2,10 @@
 
 FLAT := $(BUILD)/flat
 FLAT_SLICE_NETLIST ?= $(SLICE)/6_final.v
-FLAT_SLICE_SPEF ?= $(SLICE)/reports/6_final.spef
+# The slice's wires are extracted again from its DEF, as the top's flow and the sign-off extract
+# them, with the kit's via resistance, which the slice's own final stage leaves out.
+FLAT_SLICE_DEF ?= $(SLICE)/6_final.def
+FLAT_SLICE_MACROS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP)/reports/6_final.spef
 FLAT_CONSTRAINTS ?= constraints
@@ -17,19 +20,21 @@ FLAT_KEYS := flat_setup_func_ss flat_hold_func_ff flat_setup_shift_ss flat_hold_
 # The inputs are copied first, so that all four sessions time the same layouts while the levels'
 # flows go on writing theirs.
 flat-timing:
-	@for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
+	@for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_DEF) $(FLAT_SLICE_MACROS) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
 	  test -f $$file || { echo "flat: missing $$file"; exit 1; }; \
 	done
 	@rm -rf $(FLAT)/inputs $(FLAT)/reports $(FLAT)/logs
 	@mkdir -p $(FLAT)/inputs $(FLAT)/reports $(FLAT)/logs
 	@cp $(FLAT_SLICE_NETLIST) $(FLAT)/inputs/obb_slice.v
-	@cp $(FLAT_SLICE_SPEF) $(FLAT)/inputs/obb_slice.spef
+	@cp $(FLAT_SLICE_DEF) $(FLAT)/inputs/obb_slice.def
+	@DEF=$(FLAT)/inputs/obb_slice.def SPEF=$(FLAT)/inputs/obb_slice.spef MACRO_LEFS=$(FLAT_SLICE_MACROS) \
+	  $(EXTRACT) flow/extract.tcl > $(FLAT)/logs/slice_extract.log 2>&1 || { tail -5 $(FLAT)/logs/slice_extract.log; exit 1; }
 	@cp $(FLAT_TOP_NETLIST) $(FLAT)/inputs/obb_top.v
 	@cp $(FLAT_TOP_SPEF) $(FLAT)/inputs/obb_top.spef
 	@{ echo "started $$(date -u '+%Y-%m-%d %H:%M') UTC"; \
 	  echo "commit $$(git rev-parse --short HEAD)"; \
 	  echo "changed since the commit: $$(git status --porcelain -- flow/flat_timing.tcl $(FLAT_CONSTRAINTS) | awk '{print $$2}' | tr '\n' ' ')"; \
-	  for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
+	  for file in $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_DEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF); do \
 	    echo "input $$file $$(date -u -r $$file '+%Y-%m-%d %H:%M') $$(md5sum < $$file | cut -c1-12)"; \
 	  done; } > $(FLAT)/run.txt
 	@start=$$(date +%s); failed=0; \

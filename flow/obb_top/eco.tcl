@@ -16,77 +16,133 @@ read_liberty -corner ss $::env(SLICE_LIB)
 read_liberty -corner ff $::env(SLICE_LIB_FF)
 
 set ::clock_tree_built 1
+# The port delays are recorded as the constraints give them, so that they can be aligned with the
+# sign-off's references below.
+namespace eval ::ports {
+  variable delays {}
+}
+foreach command {set_input_delay set_output_delay} {
+  rename $command ::ports::base_$command
+  proc $command {args} "lappend ::ports::delays \[list $command \$args\]; ::ports::base_$command {*}\$args"
+}
 load_design obb_top $::env(IN) $::env(SDC)
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename ::ports::base_$command $command
+}
+if {[llength $::ports::delays] == 0} {
+  error "eco: the constraints set no port delays"
+}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 
-# On the same parasitics the sign-off's timer read the directory SRAMs' clock path 24 ps later
-# than this one (r53), and the registers that take the SRAMs' read data missed setup by 7.8 ps
-# there where this timer saw +10.2 ps. Here, in the ECO alone, those registers' clock pins take
-# that difference as extra setup uncertainty; the constraints stay as they are.
-proc sram_read_clock_pins {} {
-  set front {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend front [$iterm getNet]
-      }
-    }
-  }
-  # forward through logic to the first flops
-  set seen [dict create]
-  set pins {}
-  while {[llength $front] > 0} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[dict exists $seen [$inst getName]] || [$master isBlock]} continue
-        dict set seen [$inst getName] 1
-        if {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
-          lappend pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $pins
-}
-set read_clock_pins [sram_read_clock_pins]
-if {[llength $read_clock_pins] == 0} {
-  error "eco: no registers behind the directory SRAMs"
-}
-set_clock_uncertainty -setup [expr {24 + 24}] $read_clock_pins
-set_clock_uncertainty -hold 8 $read_clock_pins
-puts "eco: [llength $read_clock_pins] registers behind the directory SRAMs take 24 ps more setup uncertainty"
+# The directory SRAMs' clock path read 24 ps later in the sign-off than here (r53), and their
+# registers took that much more setup uncertainty in this ECO, their clock pins 10 ps. Both came
+# from the vias: once the extraction took the kit's via resistance, r60's layout read the SRAM
+# clock pins exactly as the sign-off does (686.2 ps late at SS at u_lookup1.u_way1.u_ram/clk), and
+# the extra uncertainties were taken out.
 
-# The other way round, the sign-off read the address paths into the directory SRAMs 6.5 ps worse
-# than this ECO did (r56: -1.6 ps from u_lookup1.result_slice[1] to u_lookup0.u_way0.u_ram/addr_in[10],
-# where the ECO read +4.9 ps). The SRAMs' own clock pins take 10 ps more setup uncertainty here.
-set sram_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
-    lappend sram_clock_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/clk]
+# The constraints count the port budgets from the register nearest the mean clock arrival. The
+# sign-off times one corner a session, so its reference is the register nearest the mean at that
+# corner, on the extracted wires; this session holds SS and FF at once, and took the register
+# nearest the mean at both before the wires were read. Each port delay on core_clk is therefore
+# shifted here by the difference between this session's reference and the one the sign-off takes:
+# the maximum delays by the late arrivals at SS, which set setup, and the minimum delays by the
+# early arrivals at FF, which set hold. On r60's layout and the sign-off's parasitics this put the
+# worst quote input at -8.3 ps, where the sign-off read -8.8 ps. The constraints stay as they are.
+proc nearest_to_mean {latencies} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set ranked [lmap {pin time} $latencies {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+# The early and late arrival of the clock's rising edge at a register's clock pin at one corner.
+# The reference is chosen by the midpoint of the two, but a maximum delay counts from the late
+# arrival and a minimum delay from the early one, and their spread differs from pin to pin.
+proc clock_edges_at {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "eco: no arrival of $clock at [get_full_name $pin] at $corner"
   }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  return [list [expr {$early - $rise}] [expr {$late - $rise}]]
 }
-if {[llength $sram_clock_pins] == 0} {
-  error "eco: no directory SRAM clock pins"
+proc align_port_references {} {
+  set shifted 0
+  set sinks [dict create]
+  foreach {kind arguments} [concat {*}$::ports::delays] {
+    set clock {}
+    set reference {}
+    set side {}
+    set values {}
+    set words {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      switch -- $word {
+        -clock {
+          set clock [lindex $arguments [incr index]]
+          lappend words $word $clock
+        }
+        -reference_pin {
+          set reference [lindex $arguments [incr index]]
+          lappend words $word $reference
+        }
+        -max - -min {
+          set side [string range $word 1 end]
+          lappend words $word
+        }
+        -add_delay - -rise - -fall - -clock_fall - -network_latency_included - \
+        -source_latency_included {
+          lappend words $word
+        }
+        default {
+          if {[string match -* $word]} {
+            error "eco: $kind $word is not aligned"
+          }
+          lappend values $word
+        }
+      }
+    }
+    # axi_clk is divided from core_clk, and with two corners in one session its fast latencies
+    # carry the slow corner's up to the divider, so only core_clk's references are aligned
+    if {$reference eq "" || $clock ne "core_clk"} continue
+    if {$side eq "" || [llength $values] != 2} {
+      error "eco: $kind $arguments has no single side and value"
+    }
+    if {![dict exists $sinks $clock]} {
+      set latencies [::clock_arrival::sinks $clock]
+      foreach corner {ss ff} {
+        if {![dict exists $latencies $corner]} {
+          error "eco: no $corner latencies on $clock"
+        }
+      }
+      dict set sinks $clock $latencies
+    }
+    set latencies [dict get $sinks $clock]
+    set corner [expr {$side eq "max" ? "ss" : "ff"}]
+    set edge [expr {$side eq "max" ? 1 : 0}]
+    set signoff_pin [nearest_to_mean [dict get $latencies $corner]]
+    set signoff_name [get_full_name $signoff_pin]
+    set name [get_full_name $reference]
+    set shift [expr {[lindex [clock_edges_at $signoff_pin $corner $clock] $edge] - \
+      [lindex [clock_edges_at $reference $corner $clock] $edge]}]
+    lassign $values value ports
+    set value [expr {$kind eq "set_input_delay" ? $value + $shift : $value - $shift}]
+    $kind {*}$words $value $ports
+    if {![info exists ::ports::reported($clock,$side)] || \
+        abs($::ports::reported($clock,$side) - $shift) > 0.05} {
+      puts [format "eco: %s %s delays counted from %s, %.1f ps from this session's %s at %s" \
+        $clock $side $signoff_name $shift $name [string toupper $corner]]
+      set ::ports::reported($clock,$side) $shift
+    }
+    incr shifted
+  }
+  return $shifted
 }
-set_clock_uncertainty -setup [expr {24 + 10}] $sram_clock_pins
-set_clock_uncertainty -hold 8 $sram_clock_pins
-puts "eco: [llength $sram_clock_pins] directory SRAM clock pins take 10 ps more setup uncertainty"
 
 # The layout tool's own extraction read the clock trunk up to 75 ps earlier than the sign-off's
 # did, so the ECO times on the extraction that the sign-off makes of the written DEF.
@@ -100,6 +156,7 @@ proc extract {name} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
+  align_port_references
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "eco: %s setup %.1f ps at SS, TNS %.1f ps, hold %.1f ps over SS and FF" $name $setup \
@@ -117,10 +174,10 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 set round 0
 set best_round 0
 set best_slack -1e9
-# Setup is repaired to 5 ps, since the sign-off read the quote inputs about 5 ps worse than this
-# extraction does (r53; 13.2 ps worse in r58, where the sign-off referenced the ports to a pin
-# 18.7 ps later than this ECO's). A larger hold target would pad those same inputs, which have no
-# setup to spare.
+# Setup is repaired to 5 ps. Before the extraction took the kit's via resistance and the port
+# delays were aligned with the sign-off's references, the sign-off read the quote inputs 5 to 13 ps
+# worse than this ECO (r53, r58, r60); the margin stays for what is left between the two. A larger
+# hold target would pad those same inputs, which have little setup to spare.
 set setup_target 5.0
 set hold_target 3.0
 
@@ -161,13 +218,96 @@ proc release_hold_buffers {setup_below hold_above} {
 }
 
 # The registers that take the quote inputs have their clock 88 ps before the port reference at SS
-# (r58), and the sign-off read those inputs 13.2 ps worse than this ECO does. In the first round,
-# each register at the end of a quote input path with less than 20 ps of setup here, whose own
-# outputs keep at least 40 ps of setup and whose own input keeps at least 25 ps of hold, takes its
-# clock through one more buffer, shared by the registers of one clock net (r60: 111 registers, 43
-# buffers; the sign-off's worst quote input went from -12.5 to -8.8 ps). Without the hold bound
-# the short paths into the same registers lost 17.8 ps of hold that the repair could not return.
-proc later_quote_registers {setup_below launch_keep hold_keep master} {
+# (r58). In the first round, each register at the end of a quote input path with less than 20 ps
+# of setup here, whose own outputs keep at least 40 ps of setup and whose own input keeps at least
+# 25 ps of hold, takes its clock through one more buffer, shared by the registers of one clock net
+# (r60: 111 registers, 43 buffers; the sign-off's worst quote input went from -12.5 to -8.8 ps).
+# Without the hold bound the short paths into the same registers lost 17.8 ps of hold that the
+# repair could not return; a second pick in the second round, and 30 ps on the outputs, lost
+# 7 ps in the first round and 6 more in the second (r62).
+# A hold buffer left on a path short of setup, with too little hold through it to be released,
+# delays that path as well as the short one it was put in for. Where the short path enters the
+# shared logic through a pin with setup to spare, the buffer moves in front of that pin alone, the
+# latest such pin of the short path, and the hold repair that follows adds what is still missing
+# (r62: hold24334, 49.6 ps at SS between a full adder's sum and the D-pin logic of
+# u_ingress.tail_data1[217], which missed setup by 7.5 ps; its short path from qin1_data[11]
+# enters at _067866_/A2, which keeps 64.7 ps of setup).
+proc move_hold_buffers {setup_below setup_keep} {
+  set moves [dict create]
+  set branches [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_below] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {![string match hold* $name] || [dict exists $moves $name]} continue
+      set input [lindex [get_pins -of_objects [$pin instance] -filter "direction == input"] 0]
+      set short [lindex [find_timing_paths -path_delay min -through $input] 0]
+      if {$short eq ""} continue
+      set branch {}
+      foreach step [get_property $short points] {
+        set candidate [get_property $step pin]
+        if {[get_full_name $candidate] eq [get_full_name $input]} break
+        if {[$candidate is_top_level_port] || [get_property $candidate direction] ne "input"} continue
+        set slack [get_property $candidate slack_max]
+        if {[string is double -strict $slack] && $slack >= $setup_keep} {
+          set branch $candidate
+        }
+      }
+      if {$branch eq "" || [dict exists $branches [get_full_name $branch]]} continue
+      dict set branches [get_full_name $branch] 1
+      dict set moves $name [list [sta::sta_to_db_inst [$branch instance]] \
+        [get_property $branch lib_pin_name] [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]]
+    }
+  }
+  set count 0
+  dict for {name move} $moves {
+    lassign $move inst pin_name master
+    remove_buffers [get_cells $name]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] hold_moved_${::round}_$count]
+    set output [odb::dbNet_create $::block hold_moved_${::round}_${count}_net]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: hold buffer $name moved in front of [$inst getName]/$pin_name"
+    incr count
+  }
+  return $count
+}
+
+# The quote inputs' port buffers drive the wires from the pins into the ingress logic, and the
+# repairs of the earlier stages had left most of them at BUFx2 and BUFx3 (r62: 193 of 418 at
+# BUFx2_ASAP7_75t_R), which took up to 70 ps on the extracted wires. In the first round, each one
+# whose output keeps less than 20 ps of setup takes a BUFx6f (on r62's first ECO round, all 418 at
+# BUFx6f took the worst quote input from -18.0 to -9.5 ps, at BUFx12f to -8.4 ps); the repairs
+# that follow may size it again.
+proc upsize_quote_buffers {setup_below master} {
+  set count 0
+  foreach port [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      set inst [$pin instance]
+      set cell [get_property [get_property $inst liberty_cell] name]
+      if {![string match BUF* $cell] || $cell eq $master} continue
+      set slack [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+      if {![string is double -strict $slack] || $slack >= $setup_below} continue
+      replace_cell $inst $master
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "eco: no quote input buffer resized"
+  } else {
+    puts "eco: $count quote input buffers resized to $master"
+  }
+}
+proc later_quote_registers {setup_below launch_keep hold_keep master prefix} {
   set quote_ports [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}]
   set by_net [dict create]
   set seen [dict create]
@@ -206,7 +346,7 @@ proc later_quote_registers {setup_below launch_keep hold_keep master} {
     }
     set x [expr {$x / [llength $iterms] / $::dbu}]
     set y [expr {$y / [llength $iterms] / $::dbu}]
-    delay_loads $net $iterms $master quote_register_delay_$count $x $y
+    delay_loads $net $iterms $master $prefix$count $x $y
     incr count
     incr registers [llength $iterms]
   }
@@ -247,9 +387,11 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
     puts [format "eco: %d buffers at the root, slices and registers %.1f ps apart" $step $difference]
   }
   if {$round == 1} {
-    later_quote_registers 20.0 40.0 25.0 BUFx4_ASAP7_75t_L
+    upsize_quote_buffers 20.0 BUFx6f_ASAP7_75t_SL
+    later_quote_registers 20.0 40.0 25.0 BUFx4_ASAP7_75t_L quote_register_delay_
   }
   puts "eco: [release_hold_buffers $setup_target 20.0] hold buffers released"
+  puts "eco: [move_hold_buffers $setup_target 40.0] hold buffers moved off setup paths"
   repair_design -slew_margin 10 -cap_margin 10
   # The scan enable's tree was last repaired on the placement's estimate, under the case analysis
   # of the functional mode; on the extracted wires its ends reached 0.354 ns at the merge register
