@@ -307,7 +307,8 @@ proc upsize_quote_buffers {setup_below master} {
     puts "eco: $count quote input buffers resized to $master"
   }
 }
-proc later_quote_registers {setup_below launch_keep hold_keep master prefix} {
+proc later_quote_registers {setup_below launch_keep hold_keep spread_keep master prefix} {
+  set moved [dict create]
   set quote_ports [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}]
   set by_net [dict create]
   set seen [dict create]
@@ -347,10 +348,51 @@ proc later_quote_registers {setup_below launch_keep hold_keep master prefix} {
     set x [expr {$x / [llength $iterms] / $::dbu}]
     set y [expr {$y / [llength $iterms] / $::dbu}]
     delay_loads $net $iterms $master $prefix$count $x $y
+    dict set moved $prefix$count [list $net $iterms]
     incr count
     incr registers [llength $iterms]
   }
-  puts "eco: $registers registers behind quote inputs take their clock through $count more buffers"
+  # The sign-off holds the registers on port paths to 5% of the period (40 ps) of the mean clock
+  # arrival at every corner (r62: one register of the ingress buffer 42.2 ps above it at SS after
+  # this step). A moved register that comes out more than spread_keep above the mean at SS or FF,
+  # as this session reads it before the new clock wires are extracted, goes back to its former
+  # clock net, and a buffer left without loads is taken out.
+  set latencies [::clock_arrival::sinks core_clk]
+  set above [dict create]
+  foreach corner {ss ff} {
+    set times [dict get $latencies $corner]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    dict for {pin time} $times {
+      set name [get_full_name $pin]
+      set over [expr {$time - $mean}]
+      if {![dict exists $above $name] || $over > [dict get $above $name]} {
+        dict set above $name $over
+      }
+    }
+  }
+  set undone 0
+  dict for {buffer move} $moved {
+    lassign $move net iterms
+    foreach iterm $iterms {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]/CLK
+      if {![dict exists $above $name]} {
+        error "eco: no clock arrival at $name"
+      }
+      if {[dict get $above $name] > $spread_keep} {
+        $iterm disconnect
+        $iterm connect $net
+        incr undone
+      }
+    }
+    set inst [$::block findInst $buffer]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr count -1
+    }
+  }
+  puts "eco: $registers registers behind quote inputs, [expr {$registers - $undone}] of them take their clock through $count more buffers; $undone stay, as they would come more than $spread_keep ps above the mean"
 }
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -388,7 +430,7 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
   }
   if {$round == 1} {
     upsize_quote_buffers 20.0 BUFx6f_ASAP7_75t_SL
-    later_quote_registers 20.0 40.0 25.0 BUFx4_ASAP7_75t_L quote_register_delay_
+    later_quote_registers 20.0 40.0 25.0 34.0 BUFx4_ASAP7_75t_L quote_register_delay_
   }
   puts "eco: [release_hold_buffers $setup_target 20.0] hold buffers released"
   puts "eco: [move_hold_buffers $setup_target 40.0] hold buffers moved off setup paths"
