@@ -43,8 +43,8 @@ r59     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7
 r60     top    checks alone   -8.8         -0.177     +2.5     n/a       n/a   see record     `r60 <r60-quote-skew.rst>`_
 r60     flat   final          -15.2        -0.891     -5.2     n/a       n/a   n/a            `r60 <r60-quote-skew.rst>`_
 r61     top    sign-off       -8.8         -0.177     +2.5     n/a       n/a   see record     `r61 <r61-top-signoff.rst>`_
-r62     top    checks alone   -7.3         -0.014     +3.8     n/a       n/a   see record     `r62 <r62-timing-correlation.rst>`_
-r62     flat   final          -22.2        -0.866     -31.4    n/a       n/a   n/a            `r62 <r62-timing-correlation.rst>`_
+r62     top    checks alone   -7.5         -0.030     +3.1     n/a       n/a   see record     `r62 <r62-timing-correlation.rst>`_
+r62     flat   final          -22.6        -1.088     -31.9    n/a       n/a   n/a            `r62 <r62-timing-correlation.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

@@ -6,7 +6,7 @@ Runs of 2026-12-25 in a second checkout, on the slice layout of r56 and r57
 file for file in r60, r61 and here), through the ECO and the final stage.
 Each sign-off check named below was run alone with ``signoff run
 signoff/obb_top.toml --only slack`` and its own ``--out``, so none of them
-is a sign-off. The flow that was kept is commit 2dc1221.
+is a sign-off. The flow that was kept is commit c0969aa; 2dc1221 was its first step.
 
 Cause: the flow's extraction had no via resistance
 --------------------------------------------------
@@ -79,9 +79,13 @@ h   g, with a hold margin of 2 ps in the repair      -8.0 / +1.3    not run
     and a hold target of 1 ps (5 and 3 before)
 i   h, with the later clock picked again in the      -1.2 / +1.5    not run
     second round
-j   i, picked in three rounds, all four rounds run   0.0 / +1.7     see below
+j   i, picked in three rounds, all four rounds run   0.0 / +1.7     +0.9 ps,
+                                                                    hold
+                                                                    +2.1 ps
 k   j, each moved register kept within 25 ps of the  -11.8 / +1.3   not run
     mean clock arrival at SS and FF
+l   g, each moved register kept within 34 ps of the  -8.4 / +1.5    see below
+    mean (kept: c0969aa)
 === ================================================ ============== ===========
 
 In c the ECO and the sign-off agreed to 0.1 ps. The resized port buffers
@@ -104,9 +108,12 @@ of both levels at ``u_ingress.head_data1[78]`` (749.2 ps late at SS, against
 around the mean clock arrival (its clocks check, which passed on r60's
 single buffers in r61), so k held each moved register within 25 ps of the
 mean in the ECO's own measure; 65 of 201 moved registers went back in the
-first round, and the miss grew to -11.8 ps. None of h to k was kept: j is the
-only one that meets setup in the ECO, and its spread around the mean was
-not judged by the sign-off in this session.
+first round, and the miss grew to -11.8 ps. None of h to k was kept. j met every slack item
+of the sign-off's check alone (setup +0.9 ps at SS, hold +2.1 ps; it failed
+only on the pending row that no longer had a miss), but its facts put
+``u_ingress.head_data1[78]`` 87.7 ps above the mean clock arrival at SS and
+53.3 ps at FF, past the 40 ps bound, so its clocks check would not pass; the
+clocks check itself waits on the constraint audits and was not run.
 
 f put the via resistance into the slice's views as well and rebuilt the top
 from placement on them. Its ECO found the slices and the top's registers
@@ -116,8 +123,8 @@ SRAM addresses and hold by 7.3 ps in its first round. It was not kept; the
 slice views stay as the slice's final stage writes them, without via
 resistance, and that is listed below.
 
-Kept run (g) and its sign-off slack check
------------------------------------------
+Run g and its sign-off slack check
+----------------------------------
 
 ECO (2026-12-25 07:47 to 07:57 UTC): round 1 setup -8.2 ps and hold +1.0
 ps, round 2 -8.0 and +1.2 ps (kept, 17.3 ps of TNS). The port references:
@@ -142,6 +149,13 @@ hold (all)       +3.8 ps
 Against r60 (-8.8 ps, 47 endpoints, 177.0 ps) the miss is smaller and on
 far fewer endpoints, and the ECO's figure (-8.0 ps) now lies within 1 ps of
 the sign-off's. A clean clone of 2dc1221 passed the CI script in 65 minutes.
+
+The same check's facts (``timing/func/SS/sta.tsv``) list each register's
+clock arrival, midway between early and late. One register of the ingress
+buffer, ``u_ingress.tail_data0[227]``, stood 42.2 ps above the mean of
+611.8 ps at SS (26.8 ps at FF), past the 40 ps that the sign-off's timing
+notes allow registers on port paths on ASAP7 (5% of the period); r61's
+layout, whose clocks check passed, had 37.3 ps. That is what l mends.
 
 Flat timing
 -----------
@@ -170,6 +184,38 @@ outputs moved from -5.2 ps (r60) to -31.4 ps here, and read -3.6 ps on
 another ECO of this series (e with later clocks picked in three rounds,
 whose flat insertion rose to 749.2 ps at an ingress register); the cause of
 that spread was not analysed in this run.
+
+Kept run (l) and its sign-off slack check
+-----------------------------------------
+
+ECO (2026-12-25 09:43 to 09:52 UTC): 198 of the 201 registers picked took
+their later clock through 61 buffers, and 3 stayed; round 1 setup -8.4 ps
+and hold +1.5 ps (kept, 37.1 ps of TNS), round 2 -10.3 and +1.7 ps. Final
+stage: setup -5.7 ps and hold 0.0 ps on the session's own reference
+(``flow_setup_obb_top``).
+
+Slack check alone (``build/signoff/r62g2_slack`` of the second checkout,
+2026-12-25 09:53 to 11:05 UTC):
+
+================ ========================================================
+mode, corner     worst
+================ ========================================================
+func, SS setup   -7.5 ps: 8 of 50,141 endpoints, 29.7 ps in all, ingress
+                 buffer registers behind the quote inputs; worst
+                 ``qin1_data[23]`` to ``u_ingress.tail_data1[217]``
+hold (all)       +3.1 ps
+port registers   the latest ingress register 38.6 ps above the mean at
+                 SS (``u_ingress.head_data0[154]``), 26.5 ps at FF
+================ ========================================================
+
+``make flat-timing`` on that layout (11:00, 2 minutes): setup -22.6 ps at
+the quote inputs (TNS -1,088 ps), hold -31.9 ps at the record outputs
+(TNS -6,410 ps) in both modes, shift setup +105.6 ps, insertion 723.2 ps,
+skew 84.8 ps, axi_clk 628.6 ps and 3.4 ps, slice clock pins 380.0 ps.
+
+A clean clone of c0969aa passed the CI script in 63 minutes (09:54 to
+10:57). This is the layout that the flow of c0969aa builds; no whole
+sign-off of it has run.
 
 Weaknesses found
 ----------------
