@@ -19,15 +19,15 @@ constraints), first with the parasitics that the sign-off extracted
 (``parasitics/SS.spef`` of r60's slack check), then with the ECO's own
 extraction of the same routed layout:
 
-=================================================== =========== ==========
-figure at SS                                        sign-off's  the ECO's
-                                                    parasitics  extraction
-=================================================== =========== ==========
-clock, late, at ``u_merge.g_fifo[0].entry_q[0][24]`` 658.0 ps    640.7 ps
-clock, late, at ``u_lookup1.u_way1.u_ram/clk``       686.2 ps    667.8 ps
-setup through ``hold48428`` into                     -8.3 ps     +2.0 ps
+===================================================== =========== ==========
+figure at SS                                          sign-off's  the ECO's
+                                                      parasitics  extraction
+===================================================== =========== ==========
+clock, late, at ``u_merge.g_fifo[0].entry_q[0][24]``   658.0 ps    640.7 ps
+clock, late, at ``u_lookup1.u_way1.u_ram/clk``         686.2 ps    667.8 ps
+setup through ``hold48428`` into                       -8.3 ps     +2.0 ps
 ``u_ingress.tail_data1[254]``
-=================================================== =========== ==========
+===================================================== =========== ==========
 
 The sign-off read -8.8 ps on that path. Stage by stage the clock trunk's
 long wires took about 7% longer on the sign-off's parasitics
