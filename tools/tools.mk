@@ -22,3 +22,6 @@ tools-check:
 	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# settings of the layout tool's own for the top's ECO, sourced by flow/obb_top/eco.tcl
+export REPAIR_SETTINGS := tools/repair_settings.tcl
