@@ -36,6 +36,8 @@ if {[llength $::ports::delays] == 0} {
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $::env(THREADS)
+# the layout tool's own settings for the repairs below (its price of speed)
+source $::env(REPAIR_SETTINGS)
 set report_dir $::env(REPORTS)
 file mkdir $report_dir
 
@@ -307,6 +309,39 @@ proc upsize_quote_buffers {setup_below master} {
     puts "eco: $count quote input buffers resized to $master"
   }
 }
+# The ingress registers that take the quote inputs came from synthesis at RVT, the flops' first
+# threshold, and an RVT scan flop needs 37 ps of setup at SS where its SLVT twin of the same drive
+# needs 21 (r63: u_ingress.tail_data1[220], SDFHx1_ASAP7_75t_R, -2.0 ps; as SDFHx1_ASAP7_75t_SL
+# +13.0 ps, its hold at FF 17.5 ps before and 16.7 ps after). After the setup repair and again
+# after the hold repair, each register at the end of a quote input path with less than
+# setup_below of setup takes the SLVT cell of its drive; a hold repair follows the second time, for
+# the paths that the faster clock-to-output shortens. Taken before the later clocks were picked, the
+# swap left 106 of the registers on their own clock instead of 198 and the first round at -15.2 ps
+# (r63), so it comes after them.
+proc faster_quote_registers {setup_below} {
+  set quote_ports [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}]
+  set count 0
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -from $quote_ports -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $setup_below] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin direction] ne "input"} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set cell [get_property [get_property $inst liberty_cell] name]
+    if {![regexp {^(SDFH[^_]*)_ASAP7_75t_[RL]$} $cell -> base]} continue
+    set master ${base}_ASAP7_75t_SL
+    if {[$::db findMaster $master] eq "NULL"} {
+      error "eco: no cell $master for $name"
+    }
+    replace_cell $inst $master
+    incr count
+  }
+  puts "eco: $count registers behind quote inputs take their SLVT cell"
+  return $count
+}
 proc later_quote_registers {setup_below launch_keep hold_keep spread_keep master prefix} {
   set moved [dict create]
   set quote_ports [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}]
@@ -356,7 +391,9 @@ proc later_quote_registers {setup_below launch_keep hold_keep spread_keep master
   # arrival at every corner (r62: one register of the ingress buffer 42.2 ps above it at SS after
   # this step). A moved register that comes out more than spread_keep above the mean at SS or FF,
   # as this session reads it before the new clock wires are extracted, goes back to its former
-  # clock net, and a buffer left without loads is taken out.
+  # clock net, and a buffer left without loads is taken out. The extracted wires put a register
+  # up to 5.5 ps above this session's reading (r63: 34 ps here, 39.5 ps extracted at
+  # u_ingress.head_data0[154]), so the ECO keeps 31 ps, and the latest register then read 37.3 ps.
   set latencies [::clock_arrival::sinks core_clk]
   set above [dict create]
   foreach corner {ss ff} {
@@ -430,7 +467,7 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
   }
   if {$round == 1} {
     upsize_quote_buffers 20.0 BUFx6f_ASAP7_75t_SL
-    later_quote_registers 20.0 40.0 25.0 34.0 BUFx4_ASAP7_75t_L quote_register_delay_
+    later_quote_registers 20.0 40.0 25.0 31.0 BUFx4_ASAP7_75t_L quote_register_delay_
   }
   puts "eco: [release_hold_buffers $setup_target 20.0] hold buffers released"
   puts "eco: [move_hold_buffers $setup_target 40.0] hold buffers moved off setup paths"
@@ -442,7 +479,16 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 10
-  repair_timing -hold -hold_margin 5
+  # The hold repair is told to keep 10 ps of setup where it pads, as the setup repair aims. Without
+  # that, c0969aa's kept round had hold buffers of 34 to 40 ps at SS (hold47491, hold44282,
+  # hold50046) at the D pins of three of its five worst quote input registers (r63). With it such
+  # buffers still came (hold49656, 42 ps, in front of u_ingress.tail_data1[220]), and the SLVT
+  # cells taken after the hold repair answer those.
+  faster_quote_registers 10.0
+  repair_timing -hold -setup_margin 10 -hold_margin 5
+  if {[faster_quote_registers 10.0] > 0} {
+    repair_timing -hold -setup_margin 10 -hold_margin 5
+  }
   detailed_placement
   check_placement
   global_route -end_incremental
