@@ -23,6 +23,11 @@ def figure(log, pattern, what):
     return found[-1]
 
 
+def negative(text):
+    # the logs round to 0.1 ps, so a slack printed as -0.0 is a miss
+    return text.startswith("-")
+
+
 def main(build, levels):
     listed = pending_keys(Path("signoff/pending"))
     misses = []
@@ -31,7 +36,7 @@ def main(build, levels):
         setup, hold = figure(logs / "6_final.log", r"final: setup (-?[\d.]+) ps at SS, hold (-?[\d.]+) ps", f"{level} final timing")
         violations = figure(logs / "6_1_route.log", r"route: (\d+) violations after detailed routing", f"{level} router check")
         print(f"{level}: setup {setup} ps at SS, hold {hold} ps, {violations} router violations")
-        for key, failed in ((f"flow_setup_{level}", float(setup) < 0), (f"flow_hold_{level}", float(hold) < 0),
+        for key, failed in ((f"flow_setup_{level}", negative(setup)), (f"flow_hold_{level}", negative(hold)),
                             (f"flow_drc_{level}", int(violations) > 0)):
             if failed and key not in listed:
                 misses.append(key)
