@@ -45,6 +45,8 @@ r60     flat   final          -15.2        -0.891     -5.2     n/a       n/a   n
 r61     top    sign-off       -8.8         -0.177     +2.5     n/a       n/a   see record     `r61 <r61-top-signoff.rst>`_
 r62     top    checks alone   -7.5         -0.030     +3.1     n/a       n/a   see record     `r62 <r62-timing-correlation.rst>`_
 r62     flat   final          -22.6        -1.088     -31.9    n/a       n/a   n/a            `r62 <r62-timing-correlation.rst>`_
+r63     top    final (ECO)    +2.4         0.0        +1.2     n/a       0     see record     `r63 <r63-quote-setup.rst>`_
+r63     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r63 <r63-quote-setup.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.
