@@ -137,6 +137,20 @@ own reference lies near 656 ps. The quote paths that the ECO closes against
 the top's reference therefore still miss there by about as much; the row
 ``flat_setup_func_ss`` stays open with the new figure.
 
+The hold at the record outputs, which had read between -3.6 and -31.9 ps on
+the ECOs of r62, follows the register that the helper picks as the
+reference at FF. On another ECO of r62's series it was a top register
+(``u_ingress.head_data0[253]``, 387.4 ps) and the outputs read -3.6 ps. On
+r62's kept layout and here it is ``u_slice_ne/g_group[1].u_group.u_bid.price_q[0][1]``
+(388.5 ps), whose clock path shares only the ``clk`` pin with the merge
+registers. The flat report of the worst output path::
+
+  357.8 ^ u_merge.tob1_data[195]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+  419.6   data arrival time
+  442.9 ^ u_slice_ne/g_group[1].u_group.u_bid.price_q[0][1]$_DFFE_PP_/CLK
+    0.0   clock reconvergence pessimism
+  -31.3   slack (VIOLATED)
+
 Not run or not kept
 -------------------
 
