@@ -19,14 +19,14 @@ $(TOP)/6_1_route.odb $(TOP)/6_1_route.def &: $(TOP)/6_1_route.hash
 	IN=$(TOP)/5_cts.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_1_route.odb DEF=$(TOP)/6_1_route.def REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/route.tcl > $(TOP)/logs/6_1_route.log 2>&1 || (tail -20 $(TOP)/logs/6_1_route.log; exit 1)
 	@grep -E '^(route:|worst slack|tns)' $(TOP)/logs/6_1_route.log
 
-$(TOP)/6_2_eco.hash: $(TOP)/6_1_route.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/eco.tcl flow/obb_top/clock.tcl flow/extract.tcl $(REPAIR_SETTINGS) FORCE
+$(TOP)/6_2_eco.hash: $(TOP)/6_1_route.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/eco.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl $(REPAIR_SETTINGS) FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def &: $(TOP)/6_2_eco.hash
 	IN=$(TOP)/6_1_route.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_2_eco.odb DEF=$(TOP)/6_2_eco.def REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/eco.tcl > $(TOP)/logs/6_2_eco.log 2>&1 || (tail -20 $(TOP)/logs/6_2_eco.log; exit 1)
 	@grep -E '^(eco:|worst slack|tns)' $(TOP)/logs/6_2_eco.log
 
-$(TOP)/6_final.hash: $(TOP)/6_2_eco.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/finish.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
+$(TOP)/6_final.hash: $(TOP)/6_2_eco.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/finish.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.hash

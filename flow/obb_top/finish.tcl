@@ -16,7 +16,9 @@ read_liberty -corner ss $::env(SLICE_LIB)
 read_liberty -corner ff $::env(SLICE_LIB_FF)
 
 set ::clock_tree_built 1
-load_design obb_top $::env(IN) $::env(SDC)
+source flow/obb_top/ports.tcl
+set ::ports::label final
+load_design_with_ports obb_top $::env(IN) $::env(SDC)
 set_wire_rc -clock -layer M5
 source flow/obb_top/clock.tcl
 set report_dir $::env(REPORTS)
@@ -81,6 +83,8 @@ exec env DEF=$::env(DEF) SPEF=$spef MACRO_LEFS=$::env(SLICE_LEF):$platform/lef/f
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
+# port budgets counted from the sign-off's reference at each corner, as in the ECO
+align_port_references
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
