@@ -239,6 +239,22 @@ and 103. The run times are the simulators' wall times
 of the runs without a mutant, summed, against the 40 s that the mutant check
 allows.
 
+The run ``reset_test_mode`` is registered as an extra bench of the top in the
+same way, because the design's bench already has the twelve runs that the
+sign-off command takes. With it, the top's run of 2026-12-25 with ``--only
+mutants,coverage,bench`` passed, on a machine shared with other sign-off runs:
+
+======= ================ ================ ============================ ===========================
+level   mutants, all     mutants, control lines and branches covered   bench runs, run time
+======= ================ ================ ============================ ===========================
+top     30 of 30         19 of 20         700 of 700, 324 of 324       12 runs, 4.0 s, and the
+                                                                       extra run, 0.07 s
+======= ================ ================ ============================ ===========================
+
+Mutant 103 was caught by ``reset_test_mode``, and survivor 100 is the only
+one left. The design's bench alone catches 18 of the 20 control mutants and
+covers every line and branch, the figures that bind at a release.
+
 The six survivors of the earlier runs (top r41, slice r40), rerun with
 ``--only mutants`` on 2026-12-24, and what answers each:
 
@@ -251,8 +267,9 @@ top       ``obb_top.sv`` ``commit_lane_valid[1]`` stuck at 0 in the slot row   c
                                                                                times
 top       ``obb_ingress.sv`` ``tail_valid`` stuck at 0 in ``head_load_input``  open, proved not reachable after a reset by
           (number 100)                                                         ``make bench-proof`` (see below)
-top       ``obb_lookup.sv`` core reset stuck inactive for ``lookup_valid_q``   open, not reachable within the minimum reset
-          (number 103)                                                         length (see below)
+top       ``obb_lookup.sv`` core reset stuck inactive for ``lookup_valid_q``   caught by ``reset_test_mode``, a core reset of
+          (number 103)                                                         one edge with ``test_mode`` high while a pair is
+                                                                               taken into the lookup (see below)
 slice     ``obb_slice_group.sv`` queue reset condition for ``ask_keep_q``      caught by the slice bench's ``reset`` run, a
           (number 96)                                                          one-cycle reset on the issue slot of a quote
                                                                                without an ask side
@@ -284,10 +301,18 @@ first AXI access after the joint reset     edge count one    ``reset_both`` fail
 ingress accept proof                       ready register    base case fails with a counterexample
                                            without the
                                            occupancy term
+no miss after a one-edge core reset in     mutant 103, made  ``reset_test_mode`` fails, ``MISSES0`` and ``MISSES1``
+test mode                                  by hand in a copy read 1 after the reset, expected 0
+                                           of the lookup
 ========================================== ================= ==========================================================
 
 With no mutant selected, both slice runs and ``row_reuse`` pass on the same
-builds. The mutated sources were used in the build folder only.
+builds. The mutated sources were used in the build folder only. For
+``reset_test_mode`` the copy of ``obb_lookup.sv`` whose ``lookup_valid_q``
+ignores the reset was made in the build folder by hand, and the run failed as
+shown in Verilator from a start of zeros, of all ones and from three random
+starts, and in the four-state simulator with three seeds. The unmodified RTL
+passes in each of them.
 
 Survivor 100 changes the ingress only when a pair is accepted while the
 second entry holds a pair. The ready register is loaded with the inverse of
@@ -307,14 +332,29 @@ folder, the base case fails with a counterexample (SymbiYosys exit 2). The
 survivor stays listed, because the mutant check cannot use this proof.
 
 Survivor 103 lets ``lookup_valid_q`` of stream 0 follow the lookup enable at
-the first edge of a core reset. At the second edge the ingress head is empty,
-``lookup_valid_q`` falls, and ``result_valid`` and ``missed`` are held in
-reset, so nothing reaches a port. The core synchronizer holds the top's core
-logic in reset for at least two edges whatever the length of ``rst_n``. By
-reading of the RTL, only ``test_mode`` high with ``rst_n`` low across a single
-edge, far below the 8-cycle minimum, could let the looked-up quote through.
-That case was not simulated, and no run within the interface reaches the
-mutant.
+the first edge of a core reset. In functional mode the core synchronizer
+holds the top's core logic in reset for at least two edges, and at the second
+the ingress head is empty, so the mutant shows nothing. With ``test_mode``
+high the synchronizer is bypassed, and ``rst_n`` low across one edge resets
+the core at that edge alone. The run ``reset_test_mode`` makes this case.
+Both streams offer a quote in every cycle and a directory commit is written.
+The commit takes one lookup slot, so the pair accepted at that edge fills the
+second ingress entry and ``qin*_ready`` falls for one cycle. The testbench
+asserts ``rst_n`` in that cycle and releases it after one edge, so the pair
+behind the commit is taken into the lookup at the edge that resets the core.
+Every quote in flight must be lost, so after the sweep every counter reads 0
+and no record has been sent. Series placed afterwards are then quoted against
+the model. With the mutant, that pair's stream 0 quote is counted in ``MISSES0``.
+The run takes just under 5,000 cycles.
+
+The quotes of the run are misses. A one-edge reset has left the top before
+the slice reset pipeline brings it to the slices, so a quote that is already
+in a slice returns its credit after the top's credit counters were reset. In a
+first version of the run with hits on stream 0, the unmodified RTL stopped
+right after the reset on the steer queue's assertion that no credit returns
+to a full count. The minimum length of *Oshun-OBB interface*, section Resets,
+keeps the top in reset until the slices are, so the run keeps the slices idle
+and shows the mutant through ``MISSES`` and not through a record.
 
 None of the three slice survivors can be reached from the top's bench. The
 top waits for the 2,048-cycle sweep after a core reset, which is longer than
@@ -363,7 +403,8 @@ Reset cases
 minimum length. The table maps each case to the run that exercises it. The
 results are from ``make bench`` and ``make bench-random-start`` of 2026-12-24
 in Verilator. Every run of the table also passed ``make bench-four-state`` that
-day.
+day. The row of ``reset_test_mode`` is from the same three targets of
+2026-12-25.
 
 ============================================== ====================== ================================================== ======
 case                                           run                    how                                                result
@@ -395,9 +436,13 @@ passage
                                                                       wait for a full steer queue
 long joint reset                               ``reset_both``         100 cycles, ``axi_clk_out`` keeps rising           pass
 joint reset with ``test_mode`` high            ``reset_both``         quotes and a book clear follow                     pass
-from a random start state                      ``bench-random-start`` ``reset_core``, ``reset_axi``, ``reset_both`` and  pass
-                                                                      the slice bench's ``reset`` from three random
-                                                                      starts each
+``rst_n`` across one core edge with            ``reset_test_mode``    misses on both streams in every cycle, a commit's  pass
+``test_mode`` high, while a pair is taken                             lookup slot fills the second ingress entry, then
+into the lookup                                                       no count or record of the quotes in flight, and
+                                                                      normal operation after the sweep
+from a random start state                      ``bench-random-start`` ``reset_core``, ``reset_axi``, ``reset_both``,     pass
+                                                                      ``reset_test_mode`` and the slice bench's
+                                                                      ``reset`` from three random starts each
 slice ``rst_n`` of one cycle and of eight, in  slice bench ``reset``  quotes in the first cycles after the ladder clear, pass
 mid-traffic                                                           ``clear_busy`` from the first edge of the reset
 ============================================== ====================== ================================================== ======

@@ -2,7 +2,7 @@
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_SOURCES := model/obb_model_pkg.sv tb/obb_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/*.sv))
-BENCH_RUNS := smoke spacing workload latency directory_fill row_reuse commands book_clear reset_core reset_axi reset_both random
+BENCH_RUNS := smoke spacing workload latency directory_fill row_reuse commands book_clear reset_core reset_axi reset_both reset_test_mode random
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.8
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vobb_tb
@@ -56,7 +56,7 @@ bench-selfcheck: $(BENCH_BINARY) $(SLICE_BENCH_BINARY)
 	@grep -m1 'BENCH FAIL' $(BENCH_DIR)/slice_selfcheck.log
 
 # the reset runs from random start states: every register and memory bit without an initial value is random
-BENCH_RANDOM_RUNS := reset_core reset_axi reset_both slice_reset
+BENCH_RANDOM_RUNS := reset_core reset_axi reset_both reset_test_mode slice_reset
 BENCH_RANDOM_SEEDS := 1 2 3
 
 bench-random-start: $(BENCH_BINARY) $(SLICE_BENCH_BINARY)

@@ -40,6 +40,14 @@ name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
+# the design's bench already has the twelve runs that the sign-off command takes, so this run of the same
+# bench counts for the mutant and coverage checks but not at a release
+[[extra_bench]]
+top = "obb_tb"
+files = ["model/obb_model_pkg.sv", "tb/obb_tb.sv"]
+plusargs = ["+test=reset_test_mode"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2298,6 +2298,73 @@ module obb_tb;
     end_run();
   endtask
 
+  // A commit takes one lookup slot, so the pair accepted at that edge fills the second ingress entry and
+  // the ready falls for one cycle. A core reset of one edge in test mode, asserted in that cycle, resets
+  // the core while the pair behind it is taken into the lookup. The quotes are misses, because a quote
+  // that has reached a slice can return its credit after the top's only reset edge.
+  task automatic test_reset_test_mode();
+    bit [31:0] id;
+    bit [1:0] resp;
+    int serial;
+    int waited;
+    start_run(16);
+    test_mode = 1'b1;
+    cycles(16);
+
+    // both streams valid in every cycle
+    for (int k = 0; k < 400; k++) begin
+      push_pair(1'b1, side_quote(unsubscribed_id(), 32'(100 + k), 1, 32'(900 - k), 1),
+                1'b1, side_quote(unsubscribed_id(), 32'(100 + k), 1, 0, 0));
+    end
+    cycles(40);
+    if (directed_delays != 0) fail($sformatf("%0d quotes waited for ready before the commit", directed_delays));
+
+    // a commit of a new series in mid-traffic
+    id = new_series();
+    if (!model.plan_place(id, 2'd2, free_row(2'd2, 1), 1'b0)) fail("no place");
+    serial = 0;
+    while (model.plan_ops.size() > 0) begin
+      serial = post_commit(model.plan_ops.pop_front());
+    end
+
+    // rst_n low across exactly one edge, from the cycle in which the ready falls
+    waited = 0;
+    after_edge(0.3);
+    while (qin0_ready !== 1'b0 && waited < 400) begin
+      after_edge(0.3);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("qin ready never fell behind the commit");
+    end
+    rst_n = 1'b0;
+    directed[0].delete();
+    directed[1].delete();
+    @(sampled);
+    #(period_ns - sample_ns + 0.3 * period_ns);
+    rst_n = 1'b1;
+    $display("core reset of one edge in test mode at cycle %0d, %0d cycles after the commit was posted", cycle, waited);
+
+    wait_write(serial, resp);
+    if (resp != OKAY && resp != SLVERR) fail($sformatf("commit across the core reset answered %0d", resp));
+
+    // nothing of the quotes in flight may show, neither a record nor a count
+    wait_ready(6000);
+    test_mode = 1'b0;
+    check_counters();
+
+    // normal operation after the reset
+    subscribe(1, 1'b1);
+    foreach (active[n]) begin
+      push_one(0, side_quote(active[n], 300, 1, 400, 1));
+    end
+    wait_directed(200);
+    mode = MODE_RANDOM;
+    miss_percent = 5;
+    cycles(300);
+    end_run();
+  endtask
+
   task automatic test_random();
     int steps;
     start_run(16);
@@ -2355,6 +2422,7 @@ module obb_tb;
       "reset_core": begin cycle_limit = 120000; test_reset_core(); end
       "reset_axi": begin cycle_limit = 60000; test_reset_axi(); end
       "reset_both": begin cycle_limit = 60000; test_reset_both(); end
+      "reset_test_mode": begin cycle_limit = 20000; test_reset_test_mode(); end
       "random": begin cycle_limit = 120000; test_random(); end
       default: fail($sformatf("no run named %s", test_name));
     endcase
