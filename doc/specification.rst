@@ -866,6 +866,11 @@ run                      checks
 ``reset_both``           both resets at the minimum length, ``s_axi_bvalid``
                          and ``s_axi_rvalid`` low during it, ``axi_clk_out``
                          running
+``reset_test_mode``      ``rst_n`` across one core edge with ``test_mode`` high
+                         while a pair is taken into the lookup, no count or
+                         record of the quotes in flight, then normal traffic;
+                         an extra bench of the sign-off, since the bench above
+                         holds the twelve runs it takes
 ``random``               random quotes, commits, clears and stalls against the
                          model
 ======================== =====================================================
@@ -891,7 +896,9 @@ these rules, which the RTL follows:
   pipeline together, since the path registers never stall;
 * a book clear waits until every record of the quotes before it has been sent
   before it pulses ``clear``;
-* a marker writes back its unchanged ladder and feeds the bypass like a quote. Short scripts of the project's own cover a
+* a marker writes back its unchanged ladder and feeds the bypass like a quote.
+
+Short scripts of the project's own cover a
 scan shift simulation through every chain, a four-state run in which no
 control output is unknown after reset, flat timing across both levels, and
 clock insertion and skew on the flat clock network.

@@ -112,8 +112,12 @@ The c0969aa column's last row is the sign-off's slack check of r62. The
 final stage's hold reads -0.0 ps (under 0.05 ps) on the quote input
 ``qin1_data[15]`` into ``u_ingress.tail_data1[209]``, counted from the
 reference of its own two-corner session, which lies 4.6 ps before the
-sign-off's at FF; the flow's gate now counts a rounded -0.0 as a miss, and
-the row ``flow_hold_obb_top`` lists it.
+sign-off's at FF; the flow's gate now counts a rounded -0.0 as a miss.
+Commit ed225e4 then had the final stage align the port delays with the
+sign-off's references as the ECO does. Rebuilt from the ECO in a second
+build folder (13:21 to 13:39 UTC), it read +2.4 ps of setup and +1.2 ps of
+hold, the ECO's figures, and wrote the same DEF, netlist and ECO database
+byte for byte.
 
 Flat timing
 -----------
