@@ -155,6 +155,33 @@ registers. The flat report of the worst output path::
     0.0   clock reconvergence pessimism
   -31.3   slack (VIOLATED)
 
+A later clock for all of the top's registers
+--------------------------------------------
+
+A trial in a third build folder (2026-12-25 15:59 to 16:16 UTC, 4 threads,
+so its figures differ a little from the 8-thread flow) put one more
+``BUFx12_ASAP7_75t_L`` at the root of the top's registers in the ECO's first
+round, after the balance, which took the slices from 11.0 ps after the top's
+registers to 12.5 ps before them by the ECO's measure. The aim was the flat
+reference, which sits among the slices' registers.
+
+========================= ================== ==================
+figure                    a7b11f0            one more buffer
+========================= ================== ==================
+ECO setup at SS           +2.4 ps            -6.9 ps, 22.6 ps
+hold over SS and FF       +1.2 ps            +1.5 ps
+flat setup, func, SS      -12.4 ps           -7.4 ps, TNS -26 ps
+flat hold, FF             -31.3 ps           -26.3 ps
+flat skew, core_clk       84.8 ps            64.8 ps
+flat insertion            723.2 ps           723.2 ps
+========================= ================== ==================
+
+The flat figures moved the right way, with a top register
+(``g_steer[2].u_steer_queue.entry_q[4][163]``) now the flat reference for
+setup, but the top's own quote inputs fell short again at
+``u_ingress.head_data1[217]`` and four more, and the insertion stays set by
+the slices' latest register. It was not kept.
+
 Not run or not kept
 -------------------
 
