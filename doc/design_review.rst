@@ -53,7 +53,10 @@ Findings
        and the AXI ports are timed against it.
      - sign-off timing of the AXI ports in ``func``: every path from or to
        an AXI port meets, with at least +537.4 ps of setup at SS and
-       +20.8 ps of hold at FF (r60, the sign-off's slack check)
+       +20.8 ps of hold at FF (r60, the sign-off's slack check); in the
+       whole run r65 the slack check met every path of both modes, and the
+       AXI port paths in its reports keep at least +576.4 ps of setup at SS
+       and +37.5 ps of hold at FF
      - passed
    * - R4
      - A reset asserted 0.1 ns after an edge leaves a registered ready high
