@@ -8,10 +8,13 @@ a7b11f0 and every later commit build (r63), and the slice's report of r59 in
 no longer listing the setup row and with the testbench run
 ``reset_test_mode`` as an extra bench.
 
+The run ended at 19:32 UTC (16,062 s) with::
+
+    SIGNOFF PASS obb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Checks
 ------
 
-By 19:06 UTC (11,164 s) every check that had reported passed:
 
 ======================== ==================================================
 check                    result
@@ -28,14 +31,18 @@ mutants                  passed, with survivor 100 as the only control
                          mutant left (mutant 103 caught by
                          ``reset_test_mode``)
 frozen, rebuilt, antenna not applicable
-exceptions, constrained, still running: the constraint audits (the
-clocks, sdc, macros,     functional mode's took 76 minutes, 16:36 to 17:52)
+exceptions, constrained, passed; the constraint audits of the two modes
+clocks, sdc, macros,     took from 16:36 to 19:10
 routing, levels, goals,
 record
 ======================== ==================================================
 
-The run had not ended when this record was written; its verdict is not
-recorded here.
+The clocks check put the latest register on a port path 37.3 ps from the
+mean clock arrival (``port_skew_ns`` 0.0373, against 40 ps), and the IR
+check read 1.70% static drop on VDD (limit 2.2%). Power is 919.7 mW, of
+which the four slices' runs give 862 mW. The top's rows of
+``runs/signoff.csv`` carry this run's figures: cell area 15,933 um2 (15,889
+in r61), setup +2.8 ps, hold +3.0 ps, wire length 1,286,147 um.
 
 Timing
 ------
