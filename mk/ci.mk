@@ -29,9 +29,11 @@ ci: test flow-gate early equiv
 
 # Every level from a clean checkout to GDS, the project's own checks, then the whole sign-off, slice
 # first. A failed check is reported at the end and does not hold back the sign-off runs.
+# SIGNOFF_FLAGS=--release judges both levels against the release bars as well.
+SIGNOFF_FLAGS ?=
 signoff: slice-gds slice-views top-gds
 	@failed=""; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
-	signoff run signoff/obb_slice.toml --out $(BUILD)/signoff/obb_slice || failed="$$failed obb_slice"; \
-	signoff run signoff/obb_top.toml --out $(BUILD)/signoff/obb_top || failed="$$failed obb_top"; \
+	signoff run signoff/obb_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/obb_slice || failed="$$failed obb_slice"; \
+	signoff run signoff/obb_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/obb_top || failed="$$failed obb_top"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
