@@ -15,7 +15,7 @@ HANDOFF_SOURCES := \
   obb_slice/obb_slice.lef=$(SLICE_VIEWS)/obb_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),obb_slice/obb_slice_$(corner).lib=$(SLICE_VIEWS)/obb_slice_$(corner).lib) \
   obb_slice/obb_slice.v=$(SLICE)/6_final.v \
-  $(foreach corner,$(HANDOFF_CORNERS),obb_slice/obb_slice_$(corner).spef=$(SLICE)/reports/6_final.spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),obb_slice/obb_slice_$(corner).spef=$(SLICE)/6_final.def) \
   $(foreach mode,$(HANDOFF_MODES),obb_slice/obb_slice.$(mode).sdc=constraints/obb_slice.$(mode).sdc \
     obb_slice/obb_slice.$(mode).sdc=constraints/obb_slice.ports.sdc obb_slice/obb_slice.$(mode).sdc=$(SLICE)/6_final.odb) \
   obb_top/obb_top.gds=$(TOP)/6_final.gds \
@@ -58,12 +58,21 @@ define final_spef
 	cp $(1)/reports/6_final.spef $@
 endef
 
-$(HANDOFF_SLICE)/obb_slice_%.spef: $(SLICE)/6_final.odb
-	$(call final_spef,$(SLICE))
-
-$(HANDOFF_SLICE)/obb_slice.%.sdc: constraints/obb_slice.%.sdc constraints/obb_slice.ports.sdc $(SLICE)/6_final.odb flow/handoff/constraints.tcl
+# The slice's final stage extracts without the kit's via resistance, so its DEF is extracted again
+# with it, as the top's final stage and the flat timing extract.
+HANDOFF_SLICE_SPEF := $(HANDOFF)/extract/obb_slice.spef
+$(HANDOFF_SLICE_SPEF): $(SLICE)/6_final.def flow/extract.tcl
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	LEVEL=obb_slice IN=$(SLICE)/6_final.odb SPEF=$(SLICE)/reports/6_final.spef SDC=$< OUT=$@ \
+	DEF=$< SPEF=$@ MACRO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  $(EXTRACT) flow/extract.tcl > $(HANDOFF)/logs/obb_slice.extract.log 2>&1 || (tail -20 $(HANDOFF)/logs/obb_slice.extract.log; exit 1)
+
+$(HANDOFF_SLICE)/obb_slice_%.spef: $(HANDOFF_SLICE_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_SLICE)/obb_slice.%.sdc: constraints/obb_slice.%.sdc constraints/obb_slice.ports.sdc $(SLICE)/6_final.odb $(HANDOFF_SLICE_SPEF) flow/handoff/constraints.tcl
+	@mkdir -p $(@D) $(HANDOFF)/logs
+	LEVEL=obb_slice IN=$(SLICE)/6_final.odb SPEF=$(HANDOFF_SLICE_SPEF) SDC=$< OUT=$@ \
 	  $(LAYOUT) -threads $(HANDOFF_THREADS) flow/handoff/constraints.tcl > $(HANDOFF)/logs/obb_slice.$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/obb_slice.$*.log; exit 1)
 	@grep -E '^constraints:' $(HANDOFF)/logs/obb_slice.$*.log
 
@@ -123,8 +132,11 @@ obb_top/    the top obb_top: GDS with the slice GDS merged in its four
 pin_order.rst  the pin order of both levels, read from these layouts
 
 SPEF. The kit has one set of extraction rules, so each level has one
-extraction, written by its final layout stage from the final database. The
-files for SS, TT and FF are that one extraction under each corner's name.
+extraction of its final DEF, with the kit's via resistance: the top's is
+written by its final layout stage, the slice's by this target. The files
+for SS, TT and FF are that one extraction under each corner's name. The
+slice's Liberty views were written from its final stage's extraction,
+which leaves the via resistance out.
 
 Constraints. Each mode file is given with the slice port budgets inlined.
 Port delays count from the mean clock arrival at the registers. In place of
