@@ -49,6 +49,7 @@ r63     top    final (ECO)    +2.4         0.0        +1.2     n/a       0     s
 r63     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r63 <r63-quote-setup.rst>`_
 r64     top    sign-off       +2.8         0.0        +3.0     n/a       n/a   see record     `r64 <r64-top-signoff.rst>`_
 r65     top    sign-off       +2.8         0.0        +3.0     n/a       n/a   see record     `r65 <r65-top-signoff.rst>`_
+r67     top    views, via R   +2.4         0.0        +1.2     n/a       n/a   n/a            `r67 <r67-slice-view-extraction.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.
