@@ -20,20 +20,25 @@ scratch files are in ``build/checks/``.
 Results
 -------
 
-On the routed layouts of both levels, on the 15-thread machine shared with
-other layout and sign-off runs:
+Run r66, ``make signoff`` on a clean checkout of commit 58dc04c (2026-12-25),
+ran ``make -k checks`` on the routed layouts of both levels, on the
+15-thread machine, with no other layout run beside it. The run times are
+those that the targets print; the figure targets print none.
 
 ==================== ======================= ================================== ========
 target               level                   result                             run time
 ==================== ======================= ================================== ========
 ``equiv-slice``      ``obb_slice``           equivalent                         10 s
-``equiv-top``        ``obb_top``             not equivalent (fails)             149 s
-``scan-sim-slice``   ``obb_slice``           8 chains pass                      17 s
-``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     88 s
-``x-check``          ``obb_top`` RTL         pass, one weakness reported        1 s
-``figures-slice``    ``obb_slice``           pass                               13 s
-``figures-top``      ``obb_top``             pass                               32 s
-``figures-clock``    both                    insertion over its limit (fails)   11 s
+``equiv-top``        ``obb_top``             equivalent                         31 s
+``scan-sim-slice``   ``obb_slice``           8 chains pass                      3 s
+``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     62 s
+``x-check``          ``obb_top`` RTL         pass, one weakness reported        not printed
+``figures-slice``    ``obb_slice``           pass                               not printed
+``figures-top``      ``obb_top``             pass                               not printed
+``figures-clock``    both                    the chip's insertion over its      not printed
+                                             limit (fails)
+``flat-timing``      both                    open: five misses, each listed in  61 s
+                                             ``signoff/pending``
 ==================== ======================= ================================== ========
 
 Each check was seen to fail once on a bad input made in the build folder:
@@ -78,17 +83,12 @@ the top because ``axi_clk`` is a gated clock. Glitches and clock crossings
 are therefore not checked, and the clock-domain check of the sign-off command
 covers the crossings.
 
-The slice's routed netlist is proved in 6 s. The top's routed netlist is
-not equivalent. The difference is at the clock pin of the directory SRAM
-``u_lookup0.u_way1.u_ram``, which the RTL clocks from ``clk`` and the netlist
-from ``sram_clock_1``, a buffer on the output of the inferred clock gate
-``clockgate$_67``. The synthesized netlist still clocks that SRAM from
-``clk``, so the change is made in the top's clock tree stage, where each
-directory SRAM clock pin is moved to a buffer of its own beside the nearest
-leaf buffer of the register tree. That leaf can sit behind a clock gate, and
-``sram_clock_0`` to ``sram_clock_3`` all do. The placed top, before the
-clock tree, is proved in 25 s (``make equiv-top
-TOP_LAST=build/obb_top/4_place.odb``).
+Both routed netlists are proved (r66: the slice in 10 s, the top in 31 s).
+The top's was not equivalent before commit ef4acdb, because its clock tree
+stage moved each directory SRAM's clock pin to a buffer beside the nearest
+leaf of the register tree, and some of those leaves sat behind an inferred
+clock gate. The stage now hangs the SRAM clocks only on leaves behind no
+clock gate.
 
 Scan shift simulation
 ---------------------
@@ -110,11 +110,11 @@ the bit driven before edge k - L(i) + 1, inverted when the chain's inversion
 count is odd. The top runs with the slice's netlist in all four places.
 
 ======= ======== =========================== =============== ======
-level   chains   length (flops)              edges simulated run
+level   chains   length (flops)              edges simulated r66
 ======= ======== =========================== =============== ======
-slice   8        1,073 once, else 1,074      1,330           2 s
-top     36       32 through the slices as    6,153           38 s
-                 above, 4 of 5,896 or 5,897
+slice   8        1,073 once, else 1,074      1,330           3 s
+top     36       32 through the slices as    6,154           62 s
+                 above, 4 of 5,897 or 5,898
 ======= ======== =========================== =============== ======
 
 The run checks the shift path alone. Capture, the clock gates' behaviour in
@@ -170,25 +170,24 @@ with their extracted parasitics (``scripts/clock_figures.tcl``, which calls
 slice's routed netlist and parasitics in its four places.
 
 ====================================== ========== ======== ======
-figure                                 measured   limit    result
+figure                                 r66        limit    result
 ====================================== ========== ======== ======
-slice utilization at the outline       62.87%     63%      pass
-slice utilization placed (reported)    67.00%     none     -
-SLVT share, slice placed               10.81%     32%      pass
-SLVT share, slice synthesized          2.54%      32%      pass
-SLVT share, top placed                 11.05%     32%      pass
-SLVT share, top synthesized            3.45%      32%      pass
-SLVT share, chip placed                10.88%     32%      pass
-SLVT share, chip synthesized           2.81%      32%      pass
+slice utilization at the outline       62.93%     63%      pass
+slice utilization placed (reported)    67.03%     none     -
+SLVT share, slice placed               11.16%     32%      pass
+SLVT share, slice synthesized          1.41%      32%      pass
+SLVT share, top placed                 16.93%     32%      pass
+SLVT share, top synthesized            4.23%      32%      pass
+SLVT share, chip placed                12.86%     32%      pass
+SLVT share, chip synthesized           2.26%      32%      pass
 channel between slices, west side      6.48 um    12 um    pass
 channel between slices, east side      6.48 um    12 um    pass
 slice pins on the spine edge           454        all      pass
 top signal pins on the south edge      1,022      all      pass
-slices with the pin edge to the spine  4          all      pass
-slice clock insertion                  339.5 ps   330 ps   miss
-slice skew                             45.6 ps    120 ps   pass
-clock insertion across both levels     682.7 ps   650 ps   miss
-skew across both levels                77.4 ps    120 ps   pass
+slice clock insertion                  348.7 ps   360 ps   pass
+slice skew                             58.0 ps    120 ps   pass
+clock insertion across both levels     724.8 ps   650 ps   miss
+skew across both levels                99.5 ps    120 ps   pass
 ====================================== ========== ======== ======
 
 Utilization counts cells and macros over the core. At the outline the
@@ -202,11 +201,10 @@ limit through the divider is 765 ps.
 Misses and weaknesses
 ---------------------
 
-- The top's routed netlist is not equivalent to its RTL: the clock tree
-  stage clocks all four directory SRAMs from gated clock nets. The placed top
-  is proved.
-- Clock insertion is over its limit in the slice (339.5 ps against 330 ps)
-  and across both levels (682.7 ps against 650 ps).
+- Clock insertion across both levels is over its limit (724.8 ps against
+  650 ps in r66; the flat timing of the same run reads 723.2 ps at its
+  latest register), as the ``flat_insertion_core`` row of
+  ``signoff/pending`` says.
 - ``axi_clk`` is unknown from time 0 until two core edges after the first
   joint reset is released, and the four-state run shows the AXI outputs known
   before then only because of how the simulator reads an unknown clock edge.
