@@ -60,8 +60,8 @@ Placements
 The slices stand in two columns beside the central spine, the south pair
 above the south band and the north pair above a channel. The slice has its
 pins on its own west edge, so the west pair is placed mirrored to face the
-spine. The figures are from ``build/obb_top/logs/1_floorplan.log`` of the
-release run r56, commit 229ee82 (2026-12-24 15:24).
+spine. The figures are from ``build/obb_top/logs/1_floorplan.log`` of
+the release run r66, commit 58dc04c (2026-12-25 20:38).
 
 ============== ====== ==================== =========== ===================
 instance       number origin (um)          orientation pin edge at x (um)
@@ -86,7 +86,7 @@ Slice abstract
 --------------
 
 The figures are read from ``build/obb_slice/views/obb_slice.lef`` of the
-release run r56, commit 229ee82 (2026-12-24 15:24).
+release run r66, commit 58dc04c (2026-12-25 20:37).
 
 ============= ===============================================================
 item          abstract
@@ -141,12 +141,12 @@ nearest ``VSS`` strap lay 9.6 um inside the east slices' spine edge, and the
 top's drop on ``VSS`` read 2.85% (r56). With the slice straps it reads 1.70%
 on ``VDD`` and 1.50% on ``VSS`` (r58). The top's supply pins are its M9
 straps, as the slice's are its M6 straps, and the chip's grid lands on them.
-In ``build/obb_top/6_final.def`` of the release run r56, commit 229ee82
-(2026-12-24 15:36), ``VDD`` and ``VSS`` have 23 M9 straps each, 1.6 um wide
+In ``build/obb_top/6_final.def`` of the release run r66, commit 58dc04c
+(2026-12-25 20:48), ``VDD`` and ``VSS`` have 23 M9 straps each, 1.6 um wide
 and as high as the die, at a 21.6 um pitch. The first ``VSS`` strap is
 centred at x = 2.0 um and the first ``VDD`` strap at x = 5.2 um. The same
-pins also have short shapes on M1, M2, M6 and M8 where the rails and straps
-meet the die edge.
+pins also have short shapes on M1, M2, M6, M7 and M8 where the rails and
+straps meet the die edge.
 
 The static IR drop limit is split between the levels because their drops
 add. The shares are the limits of each level's sign-off configuration.
@@ -181,20 +181,20 @@ The top's own registers are balanced against the middle of the slices'
 register arrivals by buffers at the root of the top's register tree. The
 clock tree stage strikes this balance on estimated wires. The ECO measures it
 again on the extracted layout and adds buffers at the root of whichever side
-is early, before any repair. In the release run r56, commit 229ee82, the
+is early, before any repair. In the release run r66, commit 58dc04c, the
 clock tree stage placed eight of these buffers
-(``build/obb_top/logs/5_cts.log`` of 2026-12-24 15:27). The ECO then found
-the two sides 75.2 ps apart and added three more, which left the mean of the
-top's registers 4.9 ps ahead of the middle of the slices' registers
-(``build/obb_top/logs/6_2_eco.log`` of 2026-12-24 15:36). Since commit
-975fd18 the ECO also gives the registers of the ingress buffer behind the
-quote inputs that have setup to spare at their outputs and hold to spare at
-their inputs one more clock buffer each clock net: 111 registers behind 43
-buffers in r60, whose two root buffers left the levels 10.0 ps apart. These
-registers are internal to the top and change none of its ports.
+(``build/obb_top/logs/5_cts.log`` of 2026-12-25 20:40). The ECO then found
+the two sides 57.8 ps apart and added two more, which left the mean of the
+top's registers 11.0 ps ahead of the middle of the slices' registers
+(``build/obb_top/logs/6_2_eco.log`` of 2026-12-25 20:48). The ECO also gives
+the registers of the ingress buffer behind the quote inputs that have setup
+to spare at their outputs and hold to spare at their inputs one more clock
+buffer each clock net, and keeps each within 31 ps of the mean arrival: in
+r66, 187 of 201 such registers behind 59 buffers. These registers are
+internal to the top and change none of its ports.
 
 The figures below change with every rebuild of either level's clock tree.
-They are those of the release run r56, commit 229ee82, read from the files
+They are those of the release run r66, commit 58dc04c, read from the files
 named at the dates given, and must be read again from the same files after
 each rebuild. Arrivals are late arrivals at SS with the 5% derate and
 extracted wires, counted from ``clk`` at the top and from the slice's ``clk``
@@ -206,43 +206,43 @@ the slice's tree, are those of *Oshun-OBB specification*, section Clocks.
 figure                                value          limit    source
 ===================================== ============== ======== =============================================
 trunk and branches                    x = 241.5 um,           ``build/obb_top/logs/5_cts.log`` of
-                                      3 stages,               2026-12-24 15:27
+                                      3 stages,               2026-12-25 20:40
                                       branch at
                                       y = 348.8 um,
                                       2 stages to
                                       each pair
-``clk`` to a slice ``clk`` pin        362.9 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
-                                      386.1 ps                of 2026-12-24 15:38
+``clk`` to a slice ``clk`` pin        363.9 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
+                                      382.2 ps                of 2026-12-25 20:49
 slice ``clk`` pin to its registers    299.8 to       360 ps   ``build/obb_slice/logs/6_final.log`` of
-                                      348.7 ps,               2026-12-24 15:22
+                                      348.7 ps,               2026-12-25 20:35
                                       mean 315.8 ps
 slice ``clk`` pin to its SRAMs        290.7 to       360 ps   the same slice log
                                       333.3 ps
-``clk`` to the top's ``core_clk``     628.4 to       650 ps   ``final_insertion.rpt`` as above
-registers                             684.5 ps,
-                                      mean 662.6 ps
-``clk`` to the slice registers,       622.8 to       650 ps   ``final_insertion.rpt`` as above
-through the slice timing models       712.4 ps
-``clk`` to the ``axi_clk`` registers  628.4 to       765 ps   ``final_insertion.rpt`` as above
-                                      631.3 ps
-``clk`` to ``axi_clk_out``            629.6 ps                ``final_insertion.rpt`` as above
-insertion and skew across both levels 712.4 ps,      650 ps,  ``final_insertion.rpt`` as above
-                                      89.6 ps        120 ps
-flat, ``clk`` to the latest slice     384.5 ps       280 ps   ``build/flat/summary.txt`` of
-``clk`` pin (``u_slice_se``)                                  2026-12-24 15:45
-flat, latest ``core_clk`` register    728.6 ps       650 ps   the same flat summary
-flat, ``core_clk`` skew over 57,760   89.6 ps        120 ps   the same flat summary
+``clk`` to the top's ``core_clk``     625.3 to       650 ps   ``final_insertion.rpt`` as above
+registers                             695.4 ps,
+                                      mean 655.7 ps
+``clk`` to the slice registers,       623.8 to       650 ps   ``final_insertion.rpt`` as above
+through the slice timing models       708.5 ps
+``clk`` to the ``axi_clk`` registers  625.3 to       765 ps   ``final_insertion.rpt`` as above
+                                      628.7 ps
+``clk`` to ``axi_clk_out``            626.6 ps                ``final_insertion.rpt`` as above
+insertion and skew across both levels 708.5 ps,      650 ps,  ``final_insertion.rpt`` as above
+                                      84.7 ps        120 ps
+flat, ``clk`` to the latest slice     380.1 ps       280 ps   ``build/flat/summary.txt`` of
+``clk`` pin (``u_slice_sw``)                                  2026-12-25 20:56
+flat, latest ``core_clk`` register    723.2 ps       650 ps   the same flat summary
+flat, ``core_clk`` skew over 57,760   84.8 ps        120 ps   the same flat summary
 registers of both levels
-flat, ``axi_clk`` insertion and skew  631.3 ps,      765 ps,  the same flat summary
-                                      2.9 ps         120 ps
+flat, ``axi_clk`` insertion and skew  628.7 ps,      765 ps,  the same flat summary
+                                      3.4 ps         120 ps
 ===================================== ============== ======== =============================================
 
 The core insertion misses its limit. Flat timing of both levels puts the
-latest ``core_clk`` register, a register of ``u_slice_se``, 728.6 ps after
-``clk``, 78.6 ps over the 650 ps limit. The trunk brings ``clk`` to the
-latest slice ``clk`` pin at 384.5 ps, 104.5 ps over its share of 280 ps,
+latest ``core_clk`` register, a register of ``u_slice_sw``, 723.2 ps after
+``clk``, 73.2 ps over the 650 ps limit. The trunk brings ``clk`` to the
+latest slice ``clk`` pin at 380.1 ps, 100.1 ps over its share of 280 ps,
 while the slice's tree stays within its share of 360 ps. The top's own
-registers, which are balanced against the slices, reach 684.5 ps in the
+registers, which are balanced against the slices, reach 695.4 ps in the
 top's final report and miss the limit too. The skew across both levels and
 the ``axi_clk`` insertion are met. The flat insertion and the slice pin
 arrival stand in the pending list of the sign-off configuration with these
@@ -251,17 +251,17 @@ figures.
 The slice's own tree was timed with the slice's constraints and the top's
 tree with the slice's timing models, so the two sources differ on where the
 slice registers lie. ``cts_insertion.rpt`` in the same folder and the
-slice's ``build/obb_slice/logs/5_cts.log`` (2026-12-24 15:26 and 15:17) give
+slice's ``build/obb_slice/logs/5_cts.log`` (2026-12-25 20:39 and 20:30) give
 each level's figures on the wires estimated at the clock tree stage. They
-put the slice pins at 305.5 to 314.3 ps and the insertion at 639.9 ps at the
+put the slice pins at 305.0 to 313.8 ps and the insertion at 639.5 ps at the
 top, and the slice's registers at 314.3 to 353.2 ps. On the extracted layout
-the trunk reaches the north slices' pins 48.9 ps and the south slices' pins
-80.3 to 80.5 ps later than it was estimated.
+the trunk reaches the north slices' pins 50.6 to 50.7 ps and the south
+slices' pins 77.0 ps later than it was estimated.
 ``make figures-clock`` measures insertion and skew on the flat clock network
-of both routed levels (*Own checks*). On the release layouts it read 728.6
-ps of insertion and 100.2 ps of skew over every register and SRAM clock pin
+of both routed levels (*Own checks*). On the release layouts it read 724.8
+ps of insertion and 99.5 ps of skew over every register and SRAM clock pin
 of both levels, and failed on the insertion
-(``build/checks/figures/clock_top.log`` of 2026-12-24 15:44).
+(``build/checks/figures/clock_top.log`` of 2026-12-25 20:55).
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -345,8 +345,8 @@ top chains slice pins               length in flops
 ========== ======================== ==========================================
 
 The lengths are those that the scan stitching printed in the release run
-r56, commit 229ee82, in ``build/obb_slice/logs/4_place.log`` of 2026-12-24
-15:16 and ``build/obb_top/logs/4_place.log`` of 2026-12-24 15:25. The chains
+r66, commit 58dc04c, in ``build/obb_slice/logs/4_place.log`` of 2026-12-25
+20:30 and ``build/obb_top/logs/4_place.log`` of 2026-12-25 20:38. The chains
 are stitched by location in the layout flow after a first global placement.
 In the slice, each ``scan_out`` pin is driven by a BUFx4 port buffer
 (``scan_out_buffer_0`` to ``scan_out_buffer_7``) fixed on the row beside the
@@ -373,7 +373,7 @@ slice orientation              R0 or MY only, so that the pin edge faces the spi
 ============================== =================================================================
 
 The values are those of the top's floorplan settings and floorplan script.
-The figures in this document rest on the layouts of the release run r56
+The figures in this document rest on the layouts of the release run r66
 named in each section and are not sign-off results. Whether each level is
 signed off is recorded in the pending list of the sign-off configuration and
 in the run records.
