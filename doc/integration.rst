@@ -45,14 +45,14 @@ procedure and hold only for the layouts they were made from.
 modification times and the commit of the checkout. ``README.txt`` in the
 same folder repeats the two rules above.
 
-``make handoff`` was run on the layouts of the release run r56, in the
-checkout of commit 229ee82 after its layout stages, on 2026-12-24 at 17:50
-UTC. It found every layout stage up to date and wrote 19 views, listed with
-their checksums in ``build/handoff/MANIFEST.txt``. The manifest records
-uncommitted changes to ``mk/handoff.mk`` and ``scripts/pin_order.py``. They
-add an optional source line to the pin order document and do not change the
-views. The top's sign-off reads the slice's abstract, timing models and GDS
-in the same run, which is their use test.
+``make handoff`` was run on the layouts of the release run r66, in its
+checkout after the sign-off runs, updated to commit b14089d (whose changes
+since 58dc04c touch no layout stage), on 2026-12-26 at 01:55 UTC. It found
+every layout stage up to date, extracted the slice's DEF again with the
+kit's via resistance, and wrote 19 views, listed with their checksums in
+``build/handoff/MANIFEST.txt`` ("uncommitted changes: none"). The top's
+sign-off reads the slice's abstract, timing models and GDS in the same run,
+which is their use test.
 
 Placements
 ----------

@@ -49,6 +49,9 @@ r63     top    final (ECO)    +2.4         0.0        +1.2     n/a       0     s
 r63     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r63 <r63-quote-setup.rst>`_
 r64     top    sign-off       +2.8         0.0        +3.0     n/a       n/a   see record     `r64 <r64-top-signoff.rst>`_
 r65     top    sign-off       +2.8         0.0        +3.0     n/a       n/a   see record     `r65 <r65-top-signoff.rst>`_
+r66     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r66 <r66-release.rst>`_
+r66     top    sign-off       +2.8         0.0        +3.0     n/a       0     82,622         `r66 <r66-release.rst>`_
+r66     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r66 <r66-release.rst>`_
 r67     top    views, via R   +2.4         0.0        +1.2     n/a       n/a   n/a            `r67 <r67-slice-view-extraction.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
