@@ -62,8 +62,6 @@ module obb_axi_slave (
   localparam logic [9:0] INDEX_STATUS = 10'h004;
 
   // handshakes
-  // Readies are registers, gated by the AXI reset (asynchronous assertion) and
-  // by the registered core reset, so nothing is taken while either side resets.
   logic awready;
   logic wready;
   logic arready;
@@ -74,8 +72,9 @@ module obb_axi_slave (
   logic w_accept;
   logic ar_accept;
 
-  // The master shares aresetn, so the outputs carry no asynchronous gate: the registers behind them
-  // are cleared at the first axi_clk edge of the reset, which also wins over any acceptance there.
+  // Readies and valids are registers with no asynchronous gate, because the master shares aresetn.
+  // The AXI reset clears them at its first axi_clk edge, which wins over any acceptance there.
+  // The readies are also gated by the registered core reset, so nothing is taken while the core resets.
   assign accept_gate = ~core_rst_axi;
   assign s_axi_awready = awready & accept_gate;
   assign s_axi_wready = wready & accept_gate;

@@ -28,6 +28,8 @@ module obb_clock_reset (
   );
 
   // held clear outside the joint reset, so it rises two edges into it
+  // A joint reset that begins at power-up finds it in an unknown state, so axi_clk stops for 0 to 2 clk
+  // cycles there. Nothing depends on the stop, because the phase after release comes from the release.
   assign joint_held_n = ~joint_rst_n;
 
   obb_reset_sync u_joint_age (

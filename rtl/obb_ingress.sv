@@ -33,7 +33,7 @@ module obb_ingress #(
 
   // acceptance
   // The ready register is gated by the unregistered synchronized reset, so
-  // ready falls in the cycle in which the core reset asserts.
+  // ready falls as soon as rst_n asserts, between clk edges.
   assign qin_ready = ready_q & core_rst_n_sync;
   assign accept = qin_ready & (qin0_valid | qin1_valid);
 
