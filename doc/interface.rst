@@ -125,8 +125,9 @@ Quote streams
 A quote is accepted on stream s at a rising ``clk`` edge where
 ``qins_valid`` and ``qins_ready`` are both high. Both readies come from one
 register, so both streams are accepted or held together. Data is sampled
-only with valid high. A quote whose series is not in the directory is dropped
-and counted in ``MISSES``.
+only with valid high. A decoder may lower ``qins_valid`` or change the quote
+in any cycle in which it is not accepted. A quote whose series is not in the
+directory is dropped and counted in ``MISSES``.
 
 ``qin*_ready`` is low while the core is in reset, during the directory sweep
 and the slices' ladder clear that follow a core reset, during a book clear,
@@ -196,8 +197,8 @@ Values for checking an implementation:
 ============== ============== ==============
 
 A quote hits when way 0 at its index holds a valid entry with its tag, else
-when way 1 does, else when a valid stash entry holds its ID. A lookup takes the
-first hit in that order.
+when way 1 does, else when a valid stash entry holds its ID, the
+lowest-numbered such entry. A lookup takes the first hit in that order.
 
 Placement procedure. Software places a new series S as follows.
 
@@ -207,10 +208,16 @@ Placement procedure. Software places a new series S as follows.
    repeated for up to 500 moves, alternating the way taken.
 #. A series still without a slot goes to a free stash entry.
 
-Every move writes the new place before it invalidates the old one, so the
-series hits throughout. With the stash of eight entries, every set of 2,048
-random IDs and every set built of 256-ID blocks of consecutive IDs that the
-testbench tries has been placed.
+The moves are written from the end of the path back to S, so that a series
+is written into its new place before its old place is overwritten. A path can
+visit one slot more than once, which is common above 1,500 series, and then a
+series is written into its new place only when that place is free or holds a
+series already written to its own new place. Where no such move is left, one
+series of the cycle is first copied into a free stash entry, which is
+invalidated once its way entry is written. With these rules every series hits
+throughout. With the stash of eight entries, every set of 2,048 random IDs and
+every set built of 256-ID blocks of consecutive IDs that the testbench tries
+has been placed.
 
 Register map
 ------------
@@ -244,8 +251,23 @@ offset  name           access fields
 0x03C   ``STALLS1``    R      cycles with ``qin1_valid`` high and ``qin1_ready`` low
 ======= ============== ====== ===================================================
 
-The counters are 32 bits, wrap, and are cleared by the core reset only.
-``STALLS`` does not count cycles in core reset.
+``DIR_ID`` and ``DIR_ENTRY`` are 0 after ``aresetn``. Bits that the table
+does not name read 0 (``DIR_ENTRY[31:12]``, ``STATUS[31:5]``). The counters
+are 32 bits, wrap, and are cleared by the core reset only. ``STALLS`` does not
+count cycles in core reset.
+
+A read returns the value that the register holds just before the ``axi_clk``
+edge after its address handshake. ``QUOTES`` and ``STALLS`` count at the
+``clk`` edge of the event, ``RECORDS`` at the edge that raises
+``tob*_valid``, and ``MISSES`` three or more edges after the quote's
+acceptance.
+
+``STATUS[2]`` is 1 from the ``axi_clk`` edge after the one at which a
+command write has both its address and its data. For a book clear it falls
+at the edge at which the core takes the command, with the write response, and
+``STATUS[1]`` is 1 from that edge until the book clear ends. For a commit it
+stays 1 after the write response until the commit has written the directory
+and sent its lane entries.
 
 Commands
 ~~~~~~~~
@@ -253,11 +275,13 @@ Commands
 A write to ``DIR_COMMIT`` with ``s_axi_wstrb[0]`` set is a command, and its
 bits [15:8] read as 0 when ``s_axi_wstrb[1]`` is low. A write to
 ``BOOK_CLEAR`` with ``s_axi_wstrb[0]`` and bit 0 set is a command. Other
-writes to these two registers answer ``OKAY`` and do nothing. It passes to
-``core_clk`` once, and its write response is sent when the core has taken it.
-While the directory sweep, a book clear or an earlier command is in progress,
-a command waits in the slave and the AXI write channels stay not ready, so the
-command acts after the earlier work ends and nothing is lost.
+writes to these two registers answer ``OKAY`` and do nothing. A command
+passes to ``core_clk`` once. The core takes it at the second ``axi_clk`` edge
+after the one at which the write has both its address and its data, or,
+while the directory sweep, a book clear or an earlier command is in progress,
+at the first later ``axi_clk`` edge at which none is. The write response is
+sent from that edge. Meanwhile the command waits in the slave and the AXI
+write channels stay not ready, so nothing is lost.
 
 A commit writes ``DIR_ENTRY`` to the place named:
 
@@ -275,9 +299,9 @@ the slice and row of ``DIR_ENTRY`` (after the row clear, if both are set).
 record of every quote looked up before the commit on that slice's group has
 been sent. Quotes keep flowing meanwhile.
 
-A commit takes one lookup slot at the ``core_clk`` edge that takes it from
-the slave: quotes accepted at or before that edge are looked up before the
-write, those accepted after it are looked up after.
+A commit takes one lookup slot at the edge at which the core takes it.
+Quotes accepted at or before that edge are looked up before the write, those
+accepted after it are looked up after.
 
 ``drained`` is 1 after reset. With several drains outstanding it rises when
 the last of their markers has left the merge.
@@ -334,35 +358,57 @@ Both resets are asserted asynchronously and released through synchronizers.
 ================= =========================================== ================================
 reset             what it does                                minimum length
 ================= =========================================== ================================
-``rst_n`` alone   resets the core logic and the slices;       8 ``core_clk`` cycles
-                  ``qin*_ready`` falls at once; after release
-                  the directory is swept to invalid (2,048
-                  cycles) and every ladder is cleared; the
-                  AXI domain and ``axi_clk`` keep running
-``aresetn`` alone resets the AXI slave, drops a command not   4 ``axi_clk`` cycles
-                  yet passed to the core; quotes keep
-                  flowing, a command already passed completes
+``rst_n`` alone   resets the core logic and the slices; after 8 ``core_clk`` cycles
+                  release the directory is swept to invalid
+                  and every ladder is cleared; the AXI domain
+                  and ``axi_clk`` keep running
+``aresetn`` alone resets the AXI slave; a command that the    4 ``axi_clk`` cycles
+                  core has not taken by the first ``axi_clk``
+                  edge after ``aresetn`` falls is dropped,
+                  one taken at or before that edge
+                  completes; quotes keep flowing
 both              all of the above; ``axi_clk`` stops for     8 ``core_clk`` cycles
-                  2 ``core_clk`` cycles at the start, runs
-                  during the rest, and restarts in phase
+                  2 ``core_clk`` cycles at the start (0 to 2
+                  in a joint reset that begins at power-up
+                  or within two ``clk`` edges of it, where
+                  the divider's history is not yet known),
+                  runs during the rest, and restarts in phase
                   after release
 ================= =========================================== ================================
 
-While the core is in reset, as seen by the AXI slave one or two ``axi_clk``
-cycles after ``rst_n`` falls, the AXI slave accepts nothing; ``STATUS[4]``
-shows it. An access accepted before that completes with its response: a read
-normally, a command that waits for the core with ``SLVERR`` and no effect.
-From the first ``axi_clk`` edge after ``aresetn`` falls until release, every
-AXI ready and valid output is low. The master shares ``aresetn``, so the AXI
-outputs are registers with no asynchronous gate, and the slave's own
-registers accept nothing at that first edge.
+Any time in which both resets are low is a joint reset. ``axi_clk`` stops
+when the second of them falls, and the joint reset ends when the first of
+them rises. The other reset then acts alone until it rises.
 
-First access after a reset: a quote is accepted when ``qin*_ready`` rises,
-after the sweep (``STATUS[0]`` falls). The AXI reset synchronizer releases at
-the second ``axi_clk`` edge after ``aresetn`` rises, the readies rise at the
-third, and an AXI access is accepted from the fourth edge on. After a joint
-reset these edges count from the release of the joint reset's own
-synchronizer. A command accepted then waits for the sweep.
+When ``rst_n`` falls, ``qin*_ready`` falls at once, between ``clk`` edges. A
+record can still leave at the first ``clk`` edge after ``rst_n`` falls, and
+none after it until quotes are accepted again. While the core is in reset, as seen by the AXI slave one or
+two ``axi_clk`` cycles after ``rst_n`` falls, the AXI slave accepts nothing,
+and ``STATUS[4]`` shows it. An access accepted before that completes with its
+response, a read normally and a command that waits for the core with
+``SLVERR`` and no effect. From the first ``axi_clk`` edge after ``aresetn``
+falls until release, every AXI ready and valid output is low. The master
+shares ``aresetn``, so the AXI outputs are registers with no asynchronous
+gate, and the slave's own registers accept nothing at that first edge.
+
+First access after a reset, with R the first ``clk`` edge that samples
+``rst_n`` high:
+
+* Quotes. After ``rst_n``, alone or with ``aresetn``, the directory sweep and
+  the ladder clear end (``STATUS[0]`` falls) and ``qin*_ready`` rises at edge
+  R + 2,051, so the first quote is accepted at edge R + 2,052
+  (R + 2,050 with ``test_mode`` high).
+* AXI after ``rst_n`` alone. The core reset synchronizer releases at edge
+  R + 1. The AXI readies rise and ``STATUS[4]`` falls at the second
+  ``axi_clk`` edge after that release, and an AXI access is accepted from the
+  third on (core edge R + 6 or R + 7).
+* AXI after ``aresetn``. The AXI reset synchronizer releases at the second
+  ``axi_clk`` edge after ``aresetn`` rises, the readies rise at the third, and
+  an AXI access is accepted from the fourth edge on. After a joint reset these
+  edges count from the release of the joint reset's own synchronizer (the
+  second ``clk`` edge that samples either reset high).
+
+A command accepted before the sweep ends waits for it.
 
 Slice ports (``obb_slice``)
 ---------------------------
@@ -395,12 +441,17 @@ port            dir    width  use
 
 Flow control. Each group queue holds six entries. The top starts with six
 credits per group and slice, spends one per entry sent, and gets one back per
-``in_credit`` pulse. The slice issues one entry per group every second cycle,
-group 0 on even cycles and group 1 on odd cycles after reset, so one slice
-sends at most one record per cycle. ``out_hold`` stops new issues; entries
-already issued complete and send their records.
+``in_credit`` pulse. The slice issues at most one entry per group every second
+cycle, group 0 only at edges an odd number after the first edge that samples
+the slice's ``rst_n`` high and group 1 at edges an even number after it, so
+one slice sends at most one record per cycle. ``out_hold`` stops new issues;
+entries already issued complete and send their records.
 
 Ladder clear. ``clear_busy`` is high from reset until the slice has written
-every row of both groups empty (256 cycles after release), and again from the
-cycle after a ``clear`` pulse until that clear is done. The top pulses
-``clear`` only when no entry is in flight to or inside the slice.
+every row of both groups empty, and again from the cycle after a ``clear``
+pulse until that clear is done. It falls at the 258th ``clk`` edge after the
+first edge that samples ``rst_n`` high, and at the 259th after the edge that
+samples a ``clear`` pulse. Lane entries sent while ``clear_busy`` is high,
+from the second edge that samples ``rst_n`` high on, wait in their group queue
+and issue after the clear, against empty ladders. The top pulses ``clear``
+only when no entry is in flight to or inside the slice.

@@ -209,9 +209,9 @@ macros. ``LEVELS`` was planned at 10 and set to 12 after the first synthesis,
 because 12 gives the slice cell count nearest the 55,000-cell estimate
 (33,582 cells against 29,469 at 10). Both engines of a group take the same entry in the same cycle.
 
-Each group issues at most one entry every second cycle. Group 0 issues on
-even cycles and group 1 on odd cycles, counted from reset, so a slice emits at
-most one record a cycle. A group's SRAM is read in its issue cycle and written
+Each group issues at most one entry every second cycle, and the two groups
+take alternate cycles (*Oshun-OBB interface*, Slice ports), so a slice emits
+at most one record a cycle. A group's SRAM is read in its issue cycle and written
 three cycles later, so reads and writes fall on alternate cycles of the
 single-port macros.
 
@@ -458,14 +458,15 @@ The AXI4-Lite slave runs on ``axi_clk``. Its registers, commands, the move
 procedure and the outcome of every access conflict are given in
 *Oshun-OBB interface*, sections Register map, Commands and Access conflicts.
 
-The slave copies ``DIR_ID``, ``DIR_ENTRY`` and the command into a command
-register when a command write has both its address and its data. The core
-takes the command at the first ``core_clk`` edge after the ``axi_clk`` edge
-that launched it. The divider toggle enables exactly that edge, so the command
-acts once, and the path is timed at one core period without an exception. The
-core reports done, and the slave then sends the write response. While the
-sweep, a book clear or an earlier command is in progress, the command waits
-in the slave and its write channels are not ready.
+The slave loads ``DIR_ID``, ``DIR_ENTRY`` and the command into the command
+register at the ``axi_clk`` edge after the one at which the write has both its
+address and its data. The core takes the command at the next ``axi_clk`` edge,
+which the divider toggle marks, or at the first later ``axi_clk`` edge at
+which no sweep, book clear or earlier command is in progress. The toggle marks
+one core edge in two, so the command acts once, and the path from the command
+register is timed at one core period without an exception. The slave sends
+the write response from the edge that takes the command. While the command
+waits, its write channels are not ready.
 
 The counters run on ``core_clk``. AXI reads capture them over a timed path of
 one core period, as they do ``STATUS``.
@@ -550,38 +551,58 @@ asynchronous.
 Core reset
 ~~~~~~~~~~
 
-The synchronized core reset gates ``qin*_ready`` at once and resets the top's
-core registers at the next edge. It reaches the slices through the slice reset
-pipeline of three stages: a register in the spine, a register at the station
-place (also present for the south slices, so all four slices reset on the
-same edge), and the slice's own ``rst_n`` port register, which drives a
-buffered tree to every slice register. Slice registers enter reset at the
-fourth edge after assertion and leave it at the fourth edge after the top's
-release.
+The synchronized core reset gates ``qin*_ready`` at once. The top's core
+registers take its registered copy (``core_rst_n_q``), which also drives the
+``rst_n`` ports of the south slices and, through one more register at each
+spine station, those of the north slices. The slice registers its ``rst_n``
+port once more and drives a buffered tree from that register to every slice
+register. The registers therefore enter reset at the edge below after
+assertion, and run again from the same edge after the synchronizer's release
+(the second ``clk`` edge that samples ``rst_n`` high):
+
+======================== ======
+registers                edge
+======================== ======
+top core registers       second
+south slices (0 and 1)   third
+north slices (2 and 3)   fourth
+======================== ======
+
+The north slices' group issue slots are therefore one cycle out of phase with
+the south slices'.
 
 AXI reset
 ~~~~~~~~~
 
-The synchronized AXI reset gates every AXI ready and valid output at once and
-resets the slave's registers at the next ``axi_clk`` edge. A command already
-taken by the core completes.
+Every AXI ready and valid output comes from a register with no asynchronous
+gate, because the master shares ``aresetn``. The synchronized AXI reset
+clears these registers and the rest of the slave at the first ``axi_clk``
+edge after ``aresetn`` falls. A command that the core takes at or before that
+edge completes.
 
 Divider
 ~~~~~~~
 
-The toggle is cleared only in the first two core cycles after both resets are
-asserted together and in the first core cycle after that joint reset ends.
-At all other times it inverts every core cycle. ``axi_clk`` therefore stops
-for two core cycles, runs during the rest of a joint reset so that the slave's
-synchronously reset registers and a master on ``axi_clk_out`` are cleared,
-and restarts in a known phase after release. The divider's control runs on
-``core_clk``. It sees ``rst_n`` through the core synchronizer and ``aresetn``
-through a synchronizer of its own on ``core_clk``, since the AXI synchronizer's
-output asserts asynchronously to ``core_clk``. The clear after release depends
-only on the reset history, so after a joint reset the toggle is known whatever
-its start state. A toggle held in reset would stop ``axi_clk`` (or pass
-``core_clk``), and ``s_axi_bvalid`` would stay high through the reset. Either
-reset alone leaves ``axi_clk`` running.
+A joint reset lasts while ``rst_n`` and ``aresetn`` are both low. The
+divider's control runs on ``core_clk`` and sees the joint reset through a
+synchronizer of its own (``rst_n | aresetn``), since the AXI synchronizer's
+output asserts asynchronously to ``core_clk``. The toggle is cleared only in
+the first two core cycles of a joint reset and in the first core cycle after
+its synchronizer releases. At all other times it inverts every core cycle.
+``axi_clk`` therefore stops for two core cycles, runs during the rest of a
+joint reset so that the slave's synchronously reset registers and a master on
+``axi_clk_out`` are cleared, and restarts in a known phase after release.
+Either reset alone leaves ``axi_clk`` running. A toggle held in reset would
+stop ``axi_clk`` (or pass ``core_clk``), and ``s_axi_bvalid`` would stay high
+through the reset.
+
+The first two cycles are counted by a second synchronizer (``u_joint_age``),
+which is held clear only while the joint synchronizer's output is high. In a
+joint reset that begins at power-up, or within two ``clk`` edges of it, that
+register has not yet been cleared, so ``axi_clk`` stops for 0 to 2 core
+cycles. Nothing depends on the stop, because the running ``axi_clk`` still
+clears the slave, and the clear after release depends only on the reset
+history, so the phase after release is known whatever the start state.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -589,18 +610,19 @@ Minimum lengths
 ==================== ======================= ==========================
 reset                needed (derived)        minimum
 ==================== ======================= ==========================
-``rst_n`` alone      3 ``core_clk`` cycles   8 ``core_clk`` cycles
+``rst_n`` alone      2 ``core_clk`` cycles   8 ``core_clk`` cycles
 ``aresetn`` alone    3 ``axi_clk`` cycles    4 ``axi_clk`` cycles
 both                 6 ``core_clk`` cycles   8 ``core_clk`` cycles
 ==================== ======================= ==========================
 
-The core reset reaches the slice registers after the 3 stages of the slice
-reset pipeline, and the last output of a slice before its reset reaches the
-top's credit counters and merge 2 edges later. The top must therefore still
-be in reset at edge 5 after assertion. The synchronizer holds the top in reset
-for 2 edges after release, so 3 cycles of ``rst_n`` are enough, and the AXI
-side has seen the reset by then. The minimum is set to 8, the joint figure, so
-one length serves both.
+The core reset reaches the registers of a north slice at the fourth edge
+after assertion (section Core reset), and the last output of the slice before
+its reset reaches the top's credit counters and merge 2 edges later. The top
+must therefore still be in reset at edge 5 after assertion. The top's core
+registers stay in reset up to the third edge after ``rst_n`` rises (two
+synchronizer stages and the registered copy), so 2 cycles of ``rst_n`` are
+enough, and the AXI side has seen the reset by then. The minimum is set to 8,
+the joint figure, so one length serves both.
 
 The AXI slave is cleared at the first ``axi_clk`` edge in reset. A master on
 ``axi_clk_out`` whose reset passes a two-stage synchronizer of its own needs
@@ -609,7 +631,7 @@ leaves one cycle of margin.
 
 In a joint reset ``axi_clk`` is stopped for the first 2 core cycles, and the
 two ``axi_clk`` edges that the slave and a master need take 4 more. That is 6
-core cycles, which also covers the core's 3. The minimum of 8 leaves one
+core cycles, which also covers the core's 2. The minimum of 8 leaves one
 ``axi_clk`` edge of margin.
 
 ``test_mode`` bypasses both reset synchronizers, so the reset ports drive the
@@ -886,8 +908,10 @@ write) and one group's pipeline cycle by cycle with its bypass. *Oshun-OBB
 protocol models* gives their contents, sizes and results. Writing them settled
 these rules, which the RTL follows:
 
-* only one drain is outstanding at a time from the software's side, and
-  ``drained`` rises when the last marker has left the merge;
+* ``drained`` rises when every outstanding drain marker has left the merge;
+  the link model keeps one drain outstanding, and the top counts the markers
+  in flight, so several drains are served as *Oshun-OBB interface*, section
+  Commands, gives;
 * a clear that ended before the top saw it start would hang the book clear,
   so the top ignores ``clear_busy`` for 8 cycles after the ``clear`` pulse,
   longer than the round trip through the stations, and then waits for it to
