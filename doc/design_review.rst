@@ -63,8 +63,11 @@ Findings
        at the next edge. A quote or an AXI write is then accepted at the edge
        that resets the logic behind it, and is lost without being counted.
      - high
-     - Every ready is gated by the synchronized reset of the logic behind it
-       (for the AXI readies see C2).
+     - ``qin*_ready`` is gated by the synchronized core reset, and the AXI
+       readies by the core reset registered on ``axi_clk`` (C2). Against
+       ``aresetn`` the AXI readies need no gate, because the master shares
+       ``aresetn`` and the slave's registers are cleared at the first
+       ``axi_clk`` edge of the reset.
      - ``reset_core``, ``reset_axi``
      - passed
    * - R5
@@ -104,7 +107,8 @@ Findings
        stalls the lookup twice.
      - medium
      - The counters run on ``core_clk`` and are read over a timed path. The
-       core takes a command at the one edge that the divider toggle marks.
+       core takes a command at one ``axi_clk`` edge, which the divider toggle
+       marks.
      - ``commands``, ``workload``
      - passed
    * - R9
@@ -283,10 +287,10 @@ review of the change looked for.
        control on ``core_clk``, and a reset shorter than the toggle's stop
        leaves the AXI logic without an edge in reset.
      - low
-     - ``aresetn`` reaches the control through a synchronizer of its own on
-       ``core_clk``. The minimum lengths (8 core cycles for ``rst_n``, 4
-       ``axi_clk`` cycles for ``aresetn``, 8 core cycles together) are
-       derived in the specification.
+     - The joint reset (both resets low) reaches the control through a
+       synchronizer of its own on ``core_clk``. The minimum lengths (8 core
+       cycles for ``rst_n``, 4 ``axi_clk`` cycles for ``aresetn``, 8 core
+       cycles together) are derived in the specification.
      - ``reset_both``, four-state run after reset
      - passed
    * - A6

@@ -305,10 +305,15 @@ Resets
 ------
 
 Both top resets are active low, asserted asynchronously and released
-through two-stage synchronizers in their own domains. The core reset reaches
-the slices through a slice reset pipeline of three stages, so the slice's
-``rst_n`` is a synchronous input with the lane budget and is driven only by
-the top. All four slices enter and leave reset on the same edge.
+through two-stage synchronizers in their own domains. The south slices take
+their ``rst_n`` from a register in the top, and the north slices through one
+more register at their spine station, so the slice's ``rst_n`` is a
+synchronous input with the lane budget and is driven only by the top. The
+north slices enter and leave reset one edge after the south slices.
+
+``qin*_ready`` falls asynchronously when ``rst_n`` asserts, so the feed
+decoders must be reset by the same ``rst_n`` or take the ready through a
+synchronizer.
 
 ============= ===================== ==================================================
 reset         minimum length        effect
@@ -317,14 +322,15 @@ reset         minimum length        effect
               cycles                sweep (2,048 cycles) and the ladder clear follow
                                     before ``qin*_ready`` rises.
 ``aresetn``   4 ``axi_clk`` cycles  Resets the AXI slave only. Quotes keep flowing.
-both          8 ``core_clk``        Both of the above. ``axi_clk`` stops for 2 core
-              cycles                cycles and restarts in phase.
+both          8 ``core_clk``        Both of the above. ``axi_clk`` stops briefly at
+              cycles                the start and restarts in phase.
 ============= ===================== ==================================================
 
 The behaviour of each reset and the first access after it are given in
-*Oshun-OBB interface*, section Resets, and the derivation of the lengths in
-*Oshun-OBB specification*, section Minimum lengths. ``test_mode`` bypasses
-both synchronizers during scan.
+*Oshun-OBB interface*, section Resets, the reset edge of each level in
+*Oshun-OBB specification*, section Core reset, and the derivation of the
+lengths in *Oshun-OBB specification*, section Minimum lengths.
+``test_mode`` bypasses both synchronizers during scan.
 
 Scan
 ----

@@ -93,8 +93,10 @@ queued directly ahead of a quote on that row.
 Decisions taken in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``drained`` is one status bit, so software starts a drain only while
-  ``drained`` is high, that is with no other drain outstanding.
+* The link model keeps one drain outstanding. Software starts a drain only
+  while ``drained`` is high. The top counts the drain markers in flight and
+  also serves several outstanding drains, as *Oshun-OBB interface*, section
+  Commands, gives, but the model does not check that case.
 * A set commit always carries ``clear row``. A row freed by a move is not
   set again before ``drained`` has been seen.
 * ``out_hold`` is high while the free entries of the merge FIFO are fewer

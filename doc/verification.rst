@@ -446,7 +446,8 @@ mid-traffic                                                           ``clear_bu
 ============================================== ====================== ================================================== ======
 
 The first AXI access after ``rst_n`` alone is made at once and is only
-checked to be accepted, because the interface gives no edge for it. A read of ``STATUS`` or a counter, the only transfer from
+checked to be accepted, not at the edge that *Oshun-OBB interface*, section
+Resets, gives for it. A read of ``STATUS`` or a counter, the only transfer from
 ``core_clk`` to ``axi_clk`` besides a command's response, is cut by a reset
 at one point only (a ``DIR_ID`` read across ``rst_n``, a ``STATUS`` read
 across ``aresetn`` and across the joint reset), not in each cycle.
