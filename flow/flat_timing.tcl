@@ -5,14 +5,11 @@ set constraints $::env(CONSTRAINTS)
 file mkdir $reports
 set tag ${mode}_$corner
 
-# one corner a session: setup at SS, hold at FF
-set checks {ss max ff min}
-set check_names {max setup min hold}
-if {![dict exists $checks $corner]} {
+# one corner a session, with setup and hold both timed at each
+if {$corner ni {ss ff}} {
   error "flat: no corner $corner"
 }
-set side [dict get $checks $corner]
-set check [dict get $check_names $side]
+set check_names {max setup min hold}
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -77,33 +74,11 @@ if {$derates == 0} {
 
 # the register whose clock arrival the top's port budgets count from, now over both levels
 set reference [lindex [at_mean_arrival core_clk] end]
-puts [format "flat: top port delays count from %s, clock arrival %.1f ps" [get_full_name $reference] \
-  [get_property $reference arrival_${side}_rise]]
-
-# worst paths and totals
-set worst [sta::worst_slack -$side]
-set total [sta::total_negative_slack -$side]
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/${check}_$tag.rpt
+puts [format "flat: top port delays count from %s, clock arrival %.1f ps late, %.1f ps early" \
+  [get_full_name $reference] [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$tag.rpt
-set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1]
-set ranked [lsort -real -index 0 [lmap path $paths {
-  list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}]]
-foreach path [lrange $ranked 0 9] {
-  lassign $path slack from to
-  puts [format "flat: path %s %s %s %.1f ps from %s to %s" $check $mode $corner $slack $from $to]
-}
-set inner [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-  -group_path_count 1 -endpoint_path_count 1]
-foreach path [lrange [lsort -real -index 0 [lmap path $inner {
-  list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}]] 0 0] {
-  puts [format "flat: path %s %s %s between registers %.1f ps from %s to %s" $check $mode $corner {*}$path]
-}
 
-# Slack of the worst path through each slice port, with the arrival and required time at the pin
-# and the mean late clock arrival at that slice's registers, from which the port budgets count.
+# mean late clock arrival at each slice's registers, from which the port budgets count
 set clock_period [get_property [get_clocks core_clk] period]
 set slice_mean {}
 foreach slice $slices {
@@ -115,28 +90,56 @@ foreach slice $slices {
   }
   dict set slice_mean $slice [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-lassign [dict get {max {max min} min {min max}} $side] arrival_pick required_pick
-set channel [open $reports/ports_$tag.txt w]
-puts $channel "# instance port direction slack arrival required clock_mean period ($check, ps)"
-foreach slice $slices {
-  foreach pin [get_pins $slice/*] {
-    set port [string range [get_full_name $pin] [string length $slice/] end]
-    if {$port eq "clk"} continue
-    set slack [get_property $pin slack_$side]
-    set arrival [tcl::mathfunc::$arrival_pick [get_property $pin arrival_${side}_rise] [get_property $pin arrival_${side}_fall]]
-    set required [tcl::mathfunc::$required_pick [get_property $pin required_${side}_rise] [get_property $pin required_${side}_fall]]
-    puts $channel [list $slice $port [get_property $pin direction] $slack $arrival $required \
-      [dict get $slice_mean $slice] $clock_period]
-  }
-}
-close $channel
 
-# summary line of the mode and corner, with the key that signoff/pending would list
 proc verdict {failed key} {
   return "[expr {$failed ? "miss" : "met"}] $key"
 }
-set summary [list [format "flat: %s %s %s worst %.1f ps, total %.1f ps: %s" $check $mode $corner $worst $total \
-  [verdict [expr {$worst < 0}] flat_${check}_$tag]]]
+
+# worst paths and totals of each check, and the slack through each slice port with the arrival and
+# required time at the pin
+set summary {}
+foreach side {max min} {
+  set check [dict get $check_names $side]
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${check}_$tag.rpt
+  set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1]
+  set ranked [lsort -real -index 0 [lmap path $paths {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }]]
+  foreach path [lrange $ranked 0 9] {
+    lassign $path slack from to
+    puts [format "flat: path %s %s %s %.1f ps from %s to %s" $check $mode $corner $slack $from $to]
+  }
+  set inner [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 1 -endpoint_path_count 1]
+  foreach path [lrange [lsort -real -index 0 [lmap path $inner {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+  }]] 0 0] {
+    puts [format "flat: path %s %s %s between registers %.1f ps from %s to %s" $check $mode $corner {*}$path]
+  }
+
+  lassign [dict get {max {max min} min {min max}} $side] arrival_pick required_pick
+  set channel [open $reports/ports_${check}_$tag.txt w]
+  puts $channel "# instance port direction slack arrival required clock_mean period ($check, ps)"
+  foreach slice $slices {
+    foreach pin [get_pins $slice/*] {
+      set port [string range [get_full_name $pin] [string length $slice/] end]
+      if {$port eq "clk"} continue
+      set slack [get_property $pin slack_$side]
+      set arrival [tcl::mathfunc::$arrival_pick [get_property $pin arrival_${side}_rise] [get_property $pin arrival_${side}_fall]]
+      set required [tcl::mathfunc::$required_pick [get_property $pin required_${side}_rise] [get_property $pin required_${side}_fall]]
+      puts $channel [list $slice $port [get_property $pin direction] $slack $arrival $required \
+        [dict get $slice_mean $slice] $clock_period]
+    }
+  }
+  close $channel
+
+  # summary line of the check, mode and corner, with the key that signoff/pending would list
+  lappend summary [format "flat: %s %s %s worst %.1f ps, total %.1f ps: %s" $check $mode $corner $worst $total \
+    [verdict [expr {$worst < 0}] flat_${check}_$tag]]
+}
 
 # Clock insertion and skew on the flat network, at SS in the functional mode: the late arrival at
 # every register and SRAM clock pin of both levels, and at the slice clock pins.

@@ -12,8 +12,7 @@ FLAT_CONSTRAINTS ?= constraints
 PENDING ?= signoff/pending
 
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-FLAT_KEYS := flat_setup_func_ss flat_hold_func_ff flat_setup_shift_ss flat_hold_shift_ff \
-  flat_insertion_core flat_insertion_axi flat_skew_core flat_skew_axi flat_insertion_slice_pin
+FLAT_KEYS := $(foreach run,$(FLAT_RUNS),flat_setup_$(run) flat_hold_$(run)) flat_insertion_core flat_insertion_axi flat_skew_core flat_skew_axi flat_insertion_slice_pin
 
 .PHONY: flat-timing flat-check budget-table
 
@@ -48,27 +47,37 @@ flat-timing:
 	echo "flat: four sessions in $$(( $$(date +%s) - start )) s" | tee -a $(FLAT)/run.txt; \
 	$(MAKE) --no-print-directory flat-check FLAT=$(FLAT) PENDING=$(PENDING) && [ $$failed -eq 0 ]
 
-# every figure must be there, and a miss must be listed in the pending file
+# Every figure must be there, and a miss must be listed in the pending file. The port budgets are
+# judged on setup at SS in the functional mode, one verdict for each slice port group.
 flat-check:
 	@listed=" $$(test ! -f $(PENDING) || awk '!/^[[:space:]]*#/ && NF {print $$1}' $(PENDING) | tr '\n' ' ') "; \
-	cat $(addprefix $(FLAT)/reports/summary_,$(addsuffix .txt,$(FLAT_RUNS))) > $(FLAT)/summary.txt || exit 1; \
+	tclsh scripts/budget_table.tcl -check $(FLAT)/reports/ports_setup_func_ss.txt $(FLAT_CONSTRAINTS)/obb_slice.ports.sdc \
+	  $(FLAT)/reports/summary_budget.txt > /dev/null || exit 1; \
+	cat $(addprefix $(FLAT)/reports/summary_,$(addsuffix .txt,$(FLAT_RUNS) budget)) > $(FLAT)/summary.txt || exit 1; \
 	failed=0; open=0; \
 	for key in $(FLAT_KEYS); do \
-	  line=$$(grep -E " $$key$$" $(FLAT)/summary.txt); \
 	  if [ $$(grep -cE " $$key$$" $(FLAT)/summary.txt) -ne 1 ]; then \
 	    echo "flat: $$key not measured"; failed=1; \
-	  elif [ "$$(echo "$$line" | awk '{print $$(NF-1)}')" = met ]; then \
-	    :; \
-	  elif [[ "$$listed" == *" $$key "* ]]; then \
-	    echo "flat: $$key misses and is listed in $(PENDING)"; open=1; \
-	  else \
-	    echo "flat: $$key misses and is not listed in $(PENDING)"; failed=1; \
 	  fi; \
 	done; \
+	if ! grep -qE ": (met|miss) flat_budget_" $(FLAT)/summary.txt; then \
+	  echo "flat: no port budget judged"; failed=1; \
+	fi; \
+	while read -r line; do \
+	  if ! [[ "$$line" =~ :\ (met|miss)\ ([a-z_0-9]+)$$ ]]; then \
+	    echo "flat: unread summary line: $$line"; failed=1; \
+	  elif [ "$${BASH_REMATCH[1]}" = met ]; then \
+	    :; \
+	  elif [[ "$$listed" == *" $${BASH_REMATCH[2]} "* ]]; then \
+	    echo "flat: $${BASH_REMATCH[2]} misses and is listed in $(PENDING)"; open=1; \
+	  else \
+	    echo "$$line"; echo "flat: $${BASH_REMATCH[2]} misses and is not listed in $(PENDING)"; failed=1; \
+	  fi; \
+	done < $(FLAT)/summary.txt; \
 	if [ $$failed -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
 	if [ $$open -ne 0 ]; then echo "FLAT TIMING OPEN"; else echo "FLAT TIMING PASS"; fi
 
 # the generated tables of the budget document, from the last flat run
 budget-table:
-	@test -f $(FLAT)/reports/ports_func_ss.txt || { echo "budget table: no flat run in $(FLAT)"; exit 1; }
-	tclsh scripts/budget_table.tcl $(FLAT)/reports/ports_func_ss.txt $(FLAT_CONSTRAINTS)/obb_slice.ports.sdc $(FLAT)/run.txt doc/budgets.rst
+	@test -f $(FLAT)/reports/ports_setup_func_ss.txt || { echo "budget table: no flat run in $(FLAT)"; exit 1; }
+	tclsh scripts/budget_table.tcl $(FLAT)/reports/ports_setup_func_ss.txt $(FLAT_CONSTRAINTS)/obb_slice.ports.sdc $(FLAT)/run.txt doc/budgets.rst
