@@ -76,8 +76,9 @@ stage       unit             content
                              hit gives slice and row, miss counted
 4           steer            per slice an ordered steer queue of 8 entries and
                              the lane register
-5           spine station    north slices only, one register each way near
-                             y = 420 um
+5           spine station    one register each way near y = 420 um for a
+                             north slice, the record station (records only)
+                             beside a south slice
 slice       see Slice        group queue, side engines, slice output register
 record      record path      north station, merge register near y = 200 um,
                              output port register in the south band
@@ -137,8 +138,12 @@ Spine stations
 Every port of a north slice except ``clk`` and the scan ports passes one
 register stage in the spine near y = 420 um, the lane and ``clear`` on the way
 out and the record, ``in_credit`` and ``clear_busy`` on the way back. The same
-station carries ``out_hold`` and the slice reset. The south slices connect to
-the units near y = 200 um directly.
+station carries ``out_hold`` and the slice reset. A south slice's record
+passes one register stage in the record station, in the spine beside the
+slice, and its other ports connect to the units near y = 200 um directly. The
+record data register of every station loads each cycle, and the valid
+register beside it qualifies the data, so ``out_valid`` drives a single
+register.
 
 Merge
 ~~~~~
@@ -158,9 +163,10 @@ than the reserve, counted at the previous edge (see Queue and FIFO depths).
 Record path
 ~~~~~~~~~~~
 
-A record leaves the slice output register, passes the north station (north
-slices only), enters the merge register near y = 200 um and leaves the output
-port register in the south band, which drives ``tob*_valid`` and ``tob*_data``.
+A record leaves the slice output register, passes the north station or, from
+a south slice, the record station, enters the merge register near y = 200 um
+and leaves the output port register in the south band, which drives
+``tob*_valid`` and ``tob*_data``.
 Each register to register hop is at most 300 um (planned).
 
 ======================================= =================================== ========

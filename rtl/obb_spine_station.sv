@@ -73,10 +73,10 @@ module obb_spine_station (
     end
   end
 
+  // The data register loads every cycle, so that out_valid drives one register and not the enable
+  // of all 208. Its fanout took more than the slice's output budget behind the pin.
   always_ff @(posedge clk) begin
-    if (slice_out_valid) begin
-      top_out_data <= slice_out_data;
-    end
+    top_out_data <= slice_out_data;
   end
 
 endmodule

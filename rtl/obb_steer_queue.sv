@@ -118,13 +118,19 @@ module obb_steer_queue #(
   assign occupancy = count_q;
 
   // group credits
+  logic [1:0][2:0] credit_left;
+
+  for (genvar g = 0; g < 2; g++) begin : g_credit_left
+    assign credit_left[g] = credit_q[g] - {2'd0, send && (candidate_group == 1'(g))};
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
       if (!rst_n) begin
         credit_q[g] <= 3'(CREDITS);
       end
       else begin
-        credit_q[g] <= credit_q[g] + {2'd0, credit_return[g]} - {2'd0, send && (candidate_group == 1'(g))};
+        credit_q[g] <= credit_return[g] ? credit_left[g] + 3'd1 : credit_left[g];
       end
     end
   end
