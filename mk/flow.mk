@@ -50,8 +50,11 @@ $(SLICE)/4_place.odb $(SLICE)/4_place.def &: $(SLICE)/4_place.hash
 	IN=$(SLICE)/3_scan.odb SDC=$(SLICE_SDC) OUT=$(SLICE)/4_place.odb DEF=$(SLICE)/4_place.def REPORTS=$(SLICE)/reports $(SLICE_STAGE) flow/obb_slice/place.tcl > $(SLICE)/logs/4_place.log 2>&1 || (tail -20 $(SLICE)/logs/4_place.log; exit 1)
 	@grep -E '^(scan:|worst slack|tns)' $(SLICE)/logs/4_place.log
 
-$(SLICE)/4_place.png: $(SLICE)/4_place.def flow/picture.tcl
-	DEF=$< MACROS=fakeram_256x128 IMAGE=$@ $(VIEWER) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 || (tail -20 $(SLICE)/logs/picture.log; exit 1)
+$(SLICE)/4_place_png.hash: $(SLICE)/4_place.def flow/picture.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SLICE)/4_place.png: $(SLICE)/4_place_png.hash
+	DEF=$(SLICE)/4_place.def MACROS=fakeram_256x128 IMAGE=$@ $(VIEWER) flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1 || (tail -20 $(SLICE)/logs/picture.log; exit 1)
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-check top-synth FORCE
 slice-synth: $(SLICE)/synth/obb_slice.v

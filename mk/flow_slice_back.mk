@@ -40,12 +40,18 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/6_final
 	@grep -E '^(final:|worst slack|tns)' $(SLICE)/logs/6_final.log
 
 # cells from the kit's GDS, the macros as black boxes where the kit has none
-$(SLICE)/6_final.gds: $(SLICE)/6_final.def scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py --def $< --tech $(SLICE_LAYER_MAP) --platform $(FLOW_HOME)/platforms/asap7 --out $@ > $(SLICE)/logs/gds.log 2>&1 || (tail -20 $(SLICE)/logs/gds.log; exit 1)
+$(SLICE)/gds.hash: $(SLICE)/6_final.def scripts/gds_merge.py FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SLICE)/6_final.gds: $(SLICE)/gds.hash
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(SLICE)/6_final.def --tech $(SLICE_LAYER_MAP) --platform $(FLOW_HOME)/platforms/asap7 --out $@ > $(SLICE)/logs/gds.log 2>&1 || (tail -20 $(SLICE)/logs/gds.log; exit 1)
 	@grep -E '^gds:' $(SLICE)/logs/gds.log
 
-$(SLICE)/6_final.png: $(SLICE)/6_final.def flow/picture.tcl
-	DEF=$< MACROS=fakeram_256x128 IMAGE=$@ $(VIEWER) flow/picture.tcl > $(SLICE)/logs/picture_final.log 2>&1 || (tail -20 $(SLICE)/logs/picture_final.log; exit 1)
+$(SLICE)/6_final_png.hash: $(SLICE)/6_final.def flow/picture.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SLICE)/6_final.png: $(SLICE)/6_final_png.hash
+	DEF=$(SLICE)/6_final.def MACROS=fakeram_256x128 IMAGE=$@ $(VIEWER) flow/picture.tcl > $(SLICE)/logs/picture_final.log 2>&1 || (tail -20 $(SLICE)/logs/picture_final.log; exit 1)
 
 .PHONY: slice-cts slice-route slice-eco slice-finish slice-gds
 slice-cts: $(SLICE)/5_cts.def

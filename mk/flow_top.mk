@@ -50,8 +50,11 @@ $(TOP)/4_place.odb $(TOP)/4_place.def &: $(TOP)/4_place.hash
 	IN=$(TOP)/3_scan.odb SDC=$(TOP_SDC) $(TOP_VIEWS) OUT=$(TOP)/4_place.odb DEF=$(TOP)/4_place.def REPORTS=$(TOP)/reports $(TOP_STAGE) flow/obb_top/place.tcl > $(TOP)/logs/4_place.log 2>&1 || (tail -20 $(TOP)/logs/4_place.log; exit 1)
 	@grep -E '^(scan:|worst slack|tns)' $(TOP)/logs/4_place.log
 
-$(TOP)/4_place.png: $(TOP)/4_place.def $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/picture.tcl
-	DEF=$< SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture.log 2>&1 || (tail -20 $(TOP)/logs/picture.log; exit 1)
+$(TOP)/4_place_png.hash: $(TOP)/4_place.def $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/picture.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TOP)/4_place.png: $(TOP)/4_place_png.hash
+	DEF=$(TOP)/4_place.def SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture.log 2>&1 || (tail -20 $(TOP)/logs/picture.log; exit 1)
 
 .PHONY: slice-views top-floorplan top-pdn top-scan top-place
 slice-views: $(SLICE_VIEW_FILES)

@@ -34,13 +34,19 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.hash
 	@grep -E '^(final:|clock:|worst slack|tns)' $(TOP)/logs/6_final.log
 
 # kit cells and the routed slice from their GDS, the directory SRAMs as black boxes
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_GDS) $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/gds.py
-	$(PYTHON_EXE) flow/obb_top/gds.py --def $< --tech $(TOP_LAYER_MAP) --platform $(FLOW_HOME)/platforms/asap7 \
+$(TOP)/gds.hash: $(TOP)/6_final.def $(SLICE_GDS) $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/gds.py FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_final.gds: $(TOP)/gds.hash
+	$(PYTHON_EXE) flow/obb_top/gds.py --def $(TOP)/6_final.def --tech $(TOP_LAYER_MAP) --platform $(FLOW_HOME)/platforms/asap7 \
 	  --slice-lef $(SLICE_VIEWS)/obb_slice.lef --slice-gds $(SLICE_GDS) --out $@ > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; exit 1)
 	@grep -E '^gds:' $(TOP)/logs/gds.log
 
-$(TOP)/6_final.png: $(TOP)/6_final.def $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/picture.tcl
-	DEF=$< SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 || (tail -20 $(TOP)/logs/picture_final.log; exit 1)
+$(TOP)/6_final_png.hash: $(TOP)/6_final.def $(SLICE_VIEWS)/obb_slice.lef flow/obb_top/picture.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_final.png: $(TOP)/6_final_png.hash
+	DEF=$(TOP)/6_final.def SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 || (tail -20 $(TOP)/logs/picture_final.log; exit 1)
 
 # stage databases stay for the ECO and for later looks, though only the final ones are asked for
 .SECONDARY: $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/6_1_route.odb $(TOP)/6_1_route.def $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def

@@ -8,6 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff pin-order
+.PRECIOUS: $(HANDOFF)/stamps/%.hash
 
 # each view and the files it comes from, for the manifest
 HANDOFF_SOURCES := \
@@ -70,9 +71,12 @@ $(HANDOFF_SLICE)/obb_slice_%.spef: $(HANDOFF_SLICE_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_SLICE)/obb_slice.%.sdc: constraints/obb_slice.%.sdc constraints/obb_slice.ports.sdc $(SLICE)/6_final.odb $(HANDOFF_SLICE_SPEF) flow/handoff/constraints.tcl
+$(HANDOFF)/stamps/obb_slice.%.sdc.hash: constraints/obb_slice.%.sdc constraints/obb_slice.ports.sdc $(SLICE)/6_final.odb $(HANDOFF_SLICE_SPEF) flow/handoff/constraints.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(HANDOFF_SLICE)/obb_slice.%.sdc: $(HANDOFF)/stamps/obb_slice.%.sdc.hash
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	LEVEL=obb_slice IN=$(SLICE)/6_final.odb SPEF=$(HANDOFF_SLICE_SPEF) SDC=$< OUT=$@ \
+	LEVEL=obb_slice IN=$(SLICE)/6_final.odb SPEF=$(HANDOFF_SLICE_SPEF) SDC=constraints/obb_slice.$*.sdc OUT=$@ \
 	  $(LAYOUT) -threads $(HANDOFF_THREADS) flow/handoff/constraints.tcl > $(HANDOFF)/logs/obb_slice.$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/obb_slice.$*.log; exit 1)
 	@grep -E '^constraints:' $(HANDOFF)/logs/obb_slice.$*.log
 
@@ -89,16 +93,22 @@ $(HANDOFF_TOP)/obb_top.v: $(TOP)/6_final.v
 $(HANDOFF_TOP)/obb_top_%.spef: $(TOP)/6_final.odb
 	$(call final_spef,$(TOP))
 
-$(HANDOFF_TOP)/obb_top.%.sdc: constraints/obb_top.%.sdc $(TOP)/6_final.odb $(SLICE_VIEWS)/obb_slice.lef $(SLICE_VIEWS)/obb_slice_ss.lib flow/handoff/constraints.tcl
+$(HANDOFF)/stamps/obb_top.%.sdc.hash: constraints/obb_top.%.sdc $(TOP)/6_final.odb $(SLICE_VIEWS)/obb_slice.lef $(SLICE_VIEWS)/obb_slice_ss.lib flow/handoff/constraints.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(HANDOFF_TOP)/obb_top.%.sdc: $(HANDOFF)/stamps/obb_top.%.sdc.hash
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	LEVEL=obb_top IN=$(TOP)/6_final.odb SPEF=$(TOP)/reports/6_final.spef SDC=$< OUT=$@ \
+	LEVEL=obb_top IN=$(TOP)/6_final.odb SPEF=$(TOP)/reports/6_final.spef SDC=constraints/obb_top.$*.sdc OUT=$@ \
 	  SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef SLICE_LIB=$(SLICE_VIEWS)/obb_slice_ss.lib \
 	  $(LAYOUT) -threads $(HANDOFF_THREADS) flow/handoff/constraints.tcl > $(HANDOFF)/logs/obb_top.$*.log 2>&1 || (tail -20 $(HANDOFF)/logs/obb_top.$*.log; exit 1)
 	@grep -E '^constraints:' $(HANDOFF)/logs/obb_top.$*.log
 
 # pin order of these layouts
 
-$(HANDOFF)/pin_order.rst: $(TOP)/6_final.def $(SLICE)/6_final.def scripts/pin_order.py
+$(HANDOFF)/stamps/pin_order.hash: $(TOP)/6_final.def $(SLICE)/6_final.def scripts/pin_order.py FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(HANDOFF)/pin_order.rst: $(HANDOFF)/stamps/pin_order.hash
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py --top-def $(TOP)/6_final.def --slice-def $(SLICE)/6_final.def --out $@
 
