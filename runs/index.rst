@@ -53,6 +53,9 @@ r66     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7
 r66     top    sign-off       +2.8         0.0        +3.0     n/a       0     82,622         `r66 <r66-release.rst>`_
 r66     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r66 <r66-release.rst>`_
 r67     top    views, via R   +2.4         0.0        +1.2     n/a       n/a   n/a            `r67 <r67-slice-view-extraction.rst>`_
+r68     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r68 <r68-flat-both-checks.rst>`_
+r69     top    final (ECO)    +10.1        0.0        +4.5     56,978>0  0     see record     `r69 <r69-station-data.rst>`_
+r69     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r69 <r69-station-data.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

@@ -1,5 +1,6 @@
 # The top's final timing, as its final stage reads it, with a given set of slice views: the worst
-# setup and hold overall and on the paths into and out of the slices. Run from the project root:
+# setup and hold overall and, at both corners, on the paths into and out of the slices. Run from
+# the project root:
 #   IN=top.odb SDC=constraints/obb_top.func.sdc SLICE_LEF=... VIEWS=folder of obb_slice_{ss,ff}.lib
 #   SPEF=top.spef OUT=prefix of the path reports, in the layout tool.
 set macro_masters {fakeram7_2048x39}
@@ -34,7 +35,15 @@ foreach inst [get_cells u_slice_*] {
   }
 }
 puts "ports: [llength $slice_in] slice inputs, [llength $slice_out] slice outputs"
-foreach {label kind corner dir} {setup_to_slice max ss to hold_to_slice min ff to setup_from_slice max ss from hold_from_slice min ff from} {
+set cases {}
+foreach dir {to from} {
+  foreach {check kind} {setup max hold min} {
+    foreach corner {ss ff} {
+      lappend cases ${check}_${dir}_slice_$corner $kind $corner $dir
+    }
+  }
+}
+foreach {label kind corner dir} $cases {
   set pins [expr {$dir eq "to" ? $slice_in : $slice_out}]
   set report $::env(OUT).$label.rpt
   report_checks -path_delay $kind -corner $corner -$dir $pins -digits 1 -format full_clock_expanded > $report
