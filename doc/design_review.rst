@@ -134,12 +134,12 @@ Findings
        comes at 713.4 ps, so the limit is missed by 63.4 ps. Skew across both
        levels is 62.2 ps. On the layouts of r58 and r60 the latest sink
        comes at 707.6 ps, the slice pins at 363.6 ps, and the skew is
-       83.0 ps. Since the flat timing extracts both levels with the kit's
-       via resistance (r62), the release layout's latest sink comes at
-       723.2 ps, the slice pins at 380.1 ps, and the skew is 84.8 ps (r63,
-       and the release run r66).
+       83.0 ps. The flat timing extracts both levels with the kit's via
+       resistance (r62), and on the layout of r69 (commit 74e4c2c) it puts
+       the latest sink at 728.5 ps and the slice pins at 385.5 ps, with a
+       skew of 102.9 ps.
      - insertion and skew script on the flat clock network, every placement
-       (r52, r54, r58, r60, r63, r66)
+       (r52, r54, r58, r60, r63, r66, r69)
      - open
    * - R11
      - The shift cycle also carried the level 0 equality, the OR of both

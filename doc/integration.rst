@@ -61,7 +61,7 @@ The slices stand in two columns beside the central spine, the south pair
 above the south band and the north pair above a channel. The slice has its
 pins on its own west edge, so the west pair is placed mirrored to face the
 spine. The figures are from ``build/obb_top/logs/1_floorplan.log`` of
-the release run r66, commit 58dc04c (2026-12-25 20:38).
+r69, commit 74e4c2c (2026-12-26 11:59).
 
 ============== ====== ==================== =========== ===================
 instance       number origin (um)          orientation pin edge at x (um)
@@ -85,8 +85,8 @@ the frozen bit order.
 Slice abstract
 --------------
 
-The figures are read from ``build/obb_slice/views/obb_slice.lef`` of the
-release run r66, commit 58dc04c (2026-12-25 20:37).
+The figures are read from ``build/obb_slice/views/obb_slice.lef`` of r69,
+commit 74e4c2c (2026-12-26 10:56).
 
 ============= ===============================================================
 item          abstract
@@ -141,8 +141,8 @@ nearest ``VSS`` strap lay 9.6 um inside the east slices' spine edge, and the
 top's drop on ``VSS`` read 2.85% (r56). With the slice straps it reads 1.70%
 on ``VDD`` and 1.50% on ``VSS`` (r58). The top's supply pins are its M9
 straps, as the slice's are its M6 straps, and the chip's grid lands on them.
-In ``build/obb_top/6_final.def`` of the release run r66, commit 58dc04c
-(2026-12-25 20:48), ``VDD`` and ``VSS`` have 23 M9 straps each, 1.6 um wide
+In ``build/obb_top/6_final.def`` of r69, commit 74e4c2c
+(2026-12-26 12:13), ``VDD`` and ``VSS`` have 23 M9 straps each, 1.6 um wide
 and as high as the die, at a 21.6 um pitch. The first ``VSS`` strap is
 centred at x = 2.0 um and the first ``VDD`` strap at x = 5.2 um. The same
 pins also have short shapes on M1, M2, M6, M7 and M8 where the rails and
@@ -181,20 +181,20 @@ The top's own registers are balanced against the middle of the slices'
 register arrivals by buffers at the root of the top's register tree. The
 clock tree stage strikes this balance on estimated wires. The ECO measures it
 again on the extracted layout and adds buffers at the root of whichever side
-is early, before any repair. In the release run r66, commit 58dc04c, the
-clock tree stage placed eight of these buffers
-(``build/obb_top/logs/5_cts.log`` of 2026-12-25 20:40). The ECO then found
-the two sides 57.8 ps apart and added two more, which left the mean of the
-top's registers 11.0 ps ahead of the middle of the slices' registers
-(``build/obb_top/logs/6_2_eco.log`` of 2026-12-25 20:48). The ECO also gives
-the registers of the ingress buffer behind the quote inputs that have setup
-to spare at their outputs and hold to spare at their inputs one more clock
-buffer each clock net, and keeps each within 31 ps of the mean arrival: in
-r66, 187 of 201 such registers behind 59 buffers. These registers are
+is early, before any repair. In r69, commit 74e4c2c, the clock tree stage
+placed seven of these buffers (``build/obb_top/logs/5_cts.log`` of
+2026-12-26 12:01). The ECO then found the two sides 60.8 ps apart and added
+two more, which left the mean of the top's registers 13.6 ps ahead of the
+middle of the slices' registers (``build/obb_top/logs/6_2_eco.log`` of
+2026-12-26 12:13). The ECO also gives the registers of the ingress buffer
+behind the quote inputs that have setup to spare at their outputs and hold
+to spare at their inputs one more clock buffer each clock net, and keeps
+each within 31 ps of the mean arrival: in r69, all 3 such registers behind
+2 buffers. These registers are
 internal to the top and change none of its ports.
 
 The figures below change with every rebuild of either level's clock tree.
-They are those of the release run r66, commit 58dc04c, read from the files
+They are those of r69, commit 74e4c2c, read from the files
 named at the dates given, and must be read again from the same files after
 each rebuild. Arrivals are late arrivals at SS with the 5% derate and
 extracted wires, counted from ``clk`` at the top and from the slice's ``clk``
@@ -206,43 +206,43 @@ the slice's tree, are those of *Oshun-OBB specification*, section Clocks.
 figure                                value          limit    source
 ===================================== ============== ======== =============================================
 trunk and branches                    x = 241.5 um,           ``build/obb_top/logs/5_cts.log`` of
-                                      3 stages,               2026-12-25 20:40
+                                      3 stages,               2026-12-26 12:01
                                       branch at
                                       y = 348.8 um,
                                       2 stages to
                                       each pair
-``clk`` to a slice ``clk`` pin        363.9 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
-                                      382.2 ps                of 2026-12-25 20:49
+``clk`` to a slice ``clk`` pin        367.2 to       280 ps   ``build/obb_top/reports/final_insertion.rpt``
+                                      387.5 ps                of 2026-12-26 12:15
 slice ``clk`` pin to its registers    299.8 to       360 ps   ``build/obb_slice/logs/6_final.log`` of
-                                      348.7 ps,               2026-12-25 20:35
+                                      348.7 ps,               2026-12-26 10:55
                                       mean 315.8 ps
 slice ``clk`` pin to its SRAMs        290.7 to       360 ps   the same slice log
                                       333.3 ps
-``clk`` to the top's ``core_clk``     625.3 to       650 ps   ``final_insertion.rpt`` as above
-registers                             695.4 ps,
-                                      mean 655.7 ps
-``clk`` to the slice registers,       623.8 to       650 ps   ``final_insertion.rpt`` as above
-through the slice timing models       708.5 ps
-``clk`` to the ``axi_clk`` registers  625.3 to       765 ps   ``final_insertion.rpt`` as above
-                                      628.7 ps
-``clk`` to ``axi_clk_out``            626.6 ps                ``final_insertion.rpt`` as above
-insertion and skew across both levels 708.5 ps,      650 ps,  ``final_insertion.rpt`` as above
-                                      84.7 ps        120 ps
-flat, ``clk`` to the latest slice     380.1 ps       280 ps   ``build/flat/summary.txt`` of
-``clk`` pin (``u_slice_sw``)                                  2026-12-25 20:56
-flat, latest ``core_clk`` register    723.2 ps       650 ps   the same flat summary
-flat, ``core_clk`` skew over 57,760   84.8 ps        120 ps   the same flat summary
+``clk`` to the top's ``core_clk``     614.0 to       650 ps   ``final_insertion.rpt`` as above
+registers                             678.8 ps,
+                                      mean 656.5 ps
+``clk`` to the slice registers,       627.1 to       650 ps   ``final_insertion.rpt`` as above
+through the slice timing models       713.8 ps
+``clk`` to the ``axi_clk`` registers  614.0 to       765 ps   ``final_insertion.rpt`` as above
+                                      617.1 ps
+``clk`` to ``axi_clk_out``            612.5 ps                ``final_insertion.rpt`` as above
+insertion and skew across both levels 713.8 ps,      650 ps,  ``final_insertion.rpt`` as above
+                                      99.8 ps        120 ps
+flat, ``clk`` to the latest slice     385.5 ps       280 ps   ``build/flat/summary.txt`` of
+``clk`` pin (``u_slice_sw``)                                  2026-12-26 12:42
+flat, latest ``core_clk`` register    728.5 ps       650 ps   the same flat summary
+flat, ``core_clk`` skew over 57,759   102.9 ps       120 ps   the same flat summary
 registers of both levels
-flat, ``axi_clk`` insertion and skew  628.7 ps,      765 ps,  the same flat summary
-                                      3.4 ps         120 ps
+flat, ``axi_clk`` insertion and skew  617.1 ps,      765 ps,  the same flat summary
+                                      3.0 ps         120 ps
 ===================================== ============== ======== =============================================
 
 The core insertion misses its limit. Flat timing of both levels puts the
-latest ``core_clk`` register, a register of ``u_slice_sw``, 723.2 ps after
-``clk``, 73.2 ps over the 650 ps limit. The trunk brings ``clk`` to the
-latest slice ``clk`` pin at 380.1 ps, 100.1 ps over its share of 280 ps,
+latest ``core_clk`` register, a register of ``u_slice_sw``, 728.5 ps after
+``clk``, 78.5 ps over the 650 ps limit. The trunk brings ``clk`` to the
+latest slice ``clk`` pin at 385.5 ps, 105.5 ps over its share of 280 ps,
 while the slice's tree stays within its share of 360 ps. The top's own
-registers, which are balanced against the slices, reach 695.4 ps in the
+registers, which are balanced against the slices, reach 678.8 ps in the
 top's final report and miss the limit too. The skew across both levels and
 the ``axi_clk`` insertion are met. The flat insertion and the slice pin
 arrival stand in the pending list of the sign-off configuration with these
@@ -251,17 +251,17 @@ figures.
 The slice's own tree was timed with the slice's constraints and the top's
 tree with the slice's timing models, so the two sources differ on where the
 slice registers lie. ``cts_insertion.rpt`` in the same folder and the
-slice's ``build/obb_slice/logs/5_cts.log`` (2026-12-25 20:39 and 20:30) give
+slice's ``build/obb_slice/logs/5_cts.log`` (2026-12-26 12:00 and 10:52) give
 each level's figures on the wires estimated at the clock tree stage. They
-put the slice pins at 305.0 to 313.8 ps and the insertion at 639.5 ps at the
+put the slice pins at 304.4 to 314.2 ps and the insertion at 639.8 ps at the
 top, and the slice's registers at 314.3 to 353.2 ps. On the extracted layout
-the trunk reaches the north slices' pins 50.6 to 50.7 ps and the south
-slices' pins 77.0 ps later than it was estimated.
+the trunk reaches the north slices' pins 53.4 to 53.5 ps and the south
+slices' pins 82.6 to 82.8 ps later than it was estimated.
 ``make figures-clock`` measures insertion and skew on the flat clock network
-of both routed levels (*Own checks*). On the release layouts it read 724.8
-ps of insertion and 99.5 ps of skew over every register and SRAM clock pin
-of both levels, and failed on the insertion
-(``build/checks/figures/clock_top.log`` of 2026-12-25 20:55).
+of both routed levels (*Own checks*). On the layouts of r69 it read
+730.1 ps of insertion and 116.0 ps of skew over every register and SRAM
+clock pin of both levels, and failed on the insertion
+(``build/checks/figures/clock_top.log`` of 2026-12-26 12:40).
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +347,12 @@ top chains slice pins               length in flops
 8 to 15    ``u_slice_se`` 0 to 7    as for ``u_slice_sw``
 16 to 23   ``u_slice_nw`` 0 to 7    as for ``u_slice_sw``
 24 to 31   ``u_slice_ne`` 0 to 7    as for ``u_slice_sw``
-32 to 35   top registers            5,897 on chains 32 to 34, 5,898 on 35
+32 to 35   top registers            5,897 on each
 ========== ======================== ==========================================
 
-The lengths are those that the scan stitching printed in the release run
-r66, commit 58dc04c, in ``build/obb_slice/logs/4_place.log`` of 2026-12-25
-20:30 and ``build/obb_top/logs/4_place.log`` of 2026-12-25 20:38. The chains
+The lengths are those that the scan stitching printed in r69, commit
+74e4c2c, in ``build/obb_slice/logs/4_place.log`` of 2026-12-26 10:52 and
+``build/obb_top/logs/4_place.log`` of 2026-12-26 12:00. The chains
 are stitched by location in the layout flow after a first global placement.
 In the slice, each ``scan_out`` pin is driven by a BUFx4 port buffer
 (``scan_out_buffer_0`` to ``scan_out_buffer_7``) fixed on the row beside the
@@ -379,7 +379,8 @@ slice orientation              R0 or MY only, so that the pin edge faces the spi
 ============================== =================================================================
 
 The values are those of the top's floorplan settings and floorplan script.
-The figures in this document rest on the layouts of the release run r66
-named in each section and are not sign-off results. Whether each level is
+The layout figures in this document rest on the layouts of r69, commit
+74e4c2c, named in each section, and are not sign-off results. The hand-off
+run and the drop figures name their own runs. Whether each level is
 signed off is recorded in the pending list of the sign-off configuration and
 in the run records.
