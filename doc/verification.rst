@@ -211,6 +211,13 @@ Misses and weaknesses
   joint reset is released, and the four-state run shows the AXI outputs known
   before then only because of how the simulator reads an unknown clock edge.
 - The scan shift runs without timing and does not check capture.
+- The testbench's reference placement (``plan_place`` in the model package)
+  writes a slot that a kick path revisits once, with its final occupant, and
+  never copies a series into a free stash entry, so the placement rule for
+  such paths (*Oshun-OBB interface*, Directory) is not exercised. The
+  ``directory_fill`` run checks hits only after the whole set is written.
+- The flat budget verdicts are judged on setup at SS in ``func`` only; the
+  minimum port delays are not judged against what the top delivers at FF.
 - The flat timing of r69 ends ``FLAT TIMING OPEN`` with the six misses
   below, each listed in ``signoff/pending``.
 
