@@ -382,14 +382,15 @@ them rises. The other reset then acts alone until it rises.
 
 When ``rst_n`` falls, ``qin*_ready`` falls at once, between ``clk`` edges. A
 record can still leave at the first ``clk`` edge after ``rst_n`` falls, and
-none after it until quotes are accepted again. While the core is in reset, as seen by the AXI slave one or
-two ``axi_clk`` cycles after ``rst_n`` falls, the AXI slave accepts nothing,
-and ``STATUS[4]`` shows it. An access accepted before that completes with its
-response, a read normally and a command that waits for the core with
-``SLVERR`` and no effect. From the first ``axi_clk`` edge after ``aresetn``
-falls until release, every AXI ready and valid output is low. The master
-shares ``aresetn``, so the AXI outputs are registers with no asynchronous
-gate, and the slave's own registers accept nothing at that first edge.
+none after it until quotes are accepted again. While the core is in reset, as
+seen by the AXI slave one or two ``axi_clk`` cycles after ``rst_n`` falls, the
+AXI slave accepts nothing, and ``STATUS[4]`` shows it. An access accepted
+before that completes with its response, a read normally and a command that
+waits for the core with ``SLVERR`` and no effect. From the first ``axi_clk``
+edge after ``aresetn`` falls until release, every AXI ready and valid output
+is low. The master shares ``aresetn``, so the AXI outputs are registers with
+no asynchronous gate, and the slave's own registers accept nothing at that
+first edge.
 
 First access after a reset, with R the first ``clk`` edge that samples
 ``rst_n`` high:
