@@ -8,7 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
 .PHONY: handoff pin-order
-.PRECIOUS: $(HANDOFF)/stamps/%.hash
+.PRECIOUS: $(HANDOFF)/stamps/obb_slice.%.sdc.hash $(HANDOFF)/stamps/obb_top.%.sdc.hash
 
 # each view and the files it comes from, for the manifest
 HANDOFF_SOURCES := \
