@@ -45,14 +45,13 @@ procedure and hold only for the layouts they were made from.
 modification times and the commit of the checkout. ``README.txt`` in the
 same folder repeats the two rules above.
 
-``make handoff`` was run on the layouts of the release run r66, in its
-checkout after the sign-off runs, updated to commit b14089d (whose changes
-since 58dc04c touch no layout stage), on 2026-12-26 at 01:55 UTC. It found
-every layout stage up to date, extracted the slice's DEF again with the
-kit's via resistance, and wrote 19 views, listed with their checksums in
-``build/handoff/MANIFEST.txt`` ("uncommitted changes: none"). The top's
-sign-off reads the slice's abstract, timing models and GDS in the same run,
-which is their use test.
+``make handoff`` was run on r69's layouts in a clean checkout of commit
+51aac46, whose layout inputs are those of 74e4c2c, after its flow had
+rebuilt both levels file for file, on 2026-12-26 at 13:43 UTC. It extracted
+the slice's DEF again with the kit's via resistance and wrote 19 views,
+listed with their checksums in ``build/handoff/MANIFEST.txt``. The top's
+sign-off of r69 reads the slice's abstract, timing models and GDS from the
+same flow, which is their use test.
 
 Placements
 ----------
