@@ -318,6 +318,34 @@ proc later_quote_registers {setup_below launch_keep hold_keep spread_keep master
   }
   puts "eco: $registers registers behind quote inputs, [expr {$registers - $undone}] of them take their clock through $count more buffers; $undone stay, as they would come more than $spread_keep ps above the mean"
 }
+# The setup repair can take out an input's port buffer and hang logic on the port's own net (r69:
+# qin0_data[0] and qin0_data[3] each drove an ingress gate straight from the pin, which the
+# sign-off fails). Each input whose net has a load other than a buffer gets a new port buffer,
+# which takes every load of the net, after each round's repairs.
+proc unbuffered_inputs {} {
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+proc restore_port_buffers {master} {
+  set ports [unbuffered_inputs]
+  foreach bterm $ports {
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $master -buffer_name port_buffer -net_name port
+    puts "eco: port buffer added at [$bterm getName]"
+  }
+  return [llength $ports]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -328,8 +356,11 @@ set difference [balance_difference]
 puts [format "eco: slices and registers %.1f ps apart" $difference]
 set balance_tolerance 15.0
 
+set unbuffered [llength [unbuffered_inputs]]
+puts "eco: $unbuffered inputs without their port buffer"
+
 while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
-    ($round == 0 && abs($difference) > $balance_tolerance)} {
+    ($round == 0 && (abs($difference) > $balance_tolerance || $unbuffered > 0))} {
   if {$round == 4} {
     puts [format "eco: still missing after %d rounds" $round]
     break
@@ -376,6 +407,7 @@ while {$setup_slack < $setup_target || $hold_slack < $hold_target || \
   if {[faster_quote_registers 10.0] > 0} {
     repair_timing -hold -setup_margin 10 -hold_margin 5
   }
+  restore_port_buffers BUFx6f_ASAP7_75t_SL
   detailed_placement
   check_placement
   global_route -end_incremental
