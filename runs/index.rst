@@ -56,6 +56,8 @@ r67     top    views, via R   +2.4         0.0        +1.2     n/a       n/a   n
 r68     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n/a            `r68 <r68-flat-both-checks.rst>`_
 r69     top    final (ECO)    +10.1        0.0        +4.5     56,978>0  0     see record     `r69 <r69-station-data.rst>`_
 r69     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r69 <r69-station-data.rst>`_
+r70     top    final (ECO)    +10.1        0.0        +4.5     n/a       0     see record     `r70 <r70-port-buffers.rst>`_
+r70     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r70 <r70-port-buffers.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

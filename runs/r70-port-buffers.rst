@@ -1,0 +1,48 @@
+r70: port buffers restored after the top's ECO repairs
+=======================================================
+
+The top's whole sign-off of r69's layout failed one item of its electrical
+check::
+
+    FAIL  electrical   12 of 13 items passed, 3164 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: qin0_data[0], qin0_data[3]
+
+In r69's final netlist ``qin0_data[0]`` drives ``rebuffer2689`` and the
+XNOR2 ``_066108_`` of the ingress straight from the pin, and
+``qin0_data[3]`` drives its port buffer and an ingress gate. The port
+buffers that placement puts at every input had been taken out or bypassed
+by the setup repair, which the top's flow did not check afterwards.
+
+Fix
+---
+
+Commit d7e357b. After each round's repairs the top's ECO gives every input
+whose net has a load other than a buffer a new port buffer (BUFx6f, SLVT)
+that takes all the loads of the net, and a layout with such an input gets
+an ECO round even when its timing is met. The rest of the flow is r69's,
+and the stages before the ECO are r69's file for file.
+
+ECO of r70::
+
+    eco: 3 inputs without their port buffer
+    eco: port buffer added at qin0_data[0]
+    eco: port buffer added at qin0_data[3]
+    eco: port buffer added at test_mode
+    eco: eco_round_1 setup 10.1 ps at SS, TNS 0.0 ps, hold 4.5 ps over SS and FF
+    eco: round 1 is kept, 4.5 ps on the worse of setup and hold
+
+``test_mode`` is held by case analysis in both modes, so the sign-off did
+not count it, and its buffer changes no timed path.
+
+Checks and flat timing
+----------------------
+
+``make -k checks`` on r70's layouts in a clean checkout of d7e357b
+(2026-12-26 14:23 to 14:30 UTC) gave r69's results: both routed netlists
+equivalent (10 s and 32 s), 8 and 36 scan chains pass, the four-state run
+passes, the layout figures pass, the clock figures fail on the chip's
+insertion (730.1 ps against 650 ps), and the flat timing ends FLAT TIMING
+OPEN with r69's six misses and figures, each listed in ``signoff/pending``
+(setup -4.8 ps at SS, 44.8 ps in all; hold -30.7 ps at FF and +14.4 ps at
+SS; insertion 728.5 ps; slice pins 385.5 ps; 613.3 ps behind
+``in_credit``).
