@@ -46,3 +46,8 @@ OPEN with r69's six misses and figures, each listed in ``signoff/pending``
 (setup -4.8 ps at SS, 44.8 ps in all; hold -30.7 ps at FF and +14.4 ps at
 SS; insertion 728.5 ps; slice pins 385.5 ps; 613.3 ps behind
 ``in_credit``).
+
+The dry run of CI on a clean checkout of commit 4290fc3 (``.ci/run`` with an
+empty HOME, 3,347 s, exit 0) rebuilt both levels from synthesis to the same
+``6_final.def`` files (top b7bef96a, slice fdc3e8e3, by MD5), and
+``make handoff`` then wrote r70's 19 hand-off views in that checkout.
