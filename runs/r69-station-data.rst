@@ -112,3 +112,37 @@ The two trials that were not kept are in ``runs/patches/`` and apply with
 credit register in the south record stations) and ``r69-hold-pad.patch``
 (the ECO step that pads endpoints short of hold at their D pins). Neither
 is part of the flow or of CI.
+
+Sign-off
+--------
+
+In a clean checkout of commit 09cd8d3, whose layout inputs are 74e4c2c's,
+with the build folder of the kept trial (every stage found up to date, the
+GDS stages run again on their script dates, which commit 1983d75 since
+mends), ``signoff run --record`` of the slice and then of the top, started
+2026-12-26 12:36 UTC. A first start with ``--release --record`` together
+was refused by the command ("CI and releases compare figures with the
+record; write it in a run of its own").
+
+Slice, 12:36 to 12:58 UTC::
+
+    SIGNOFF PASS obb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +21.1 ps, hold +11.1 ps, power 215.5 mW, r66's figures: the slice's
+files are r66's.
+
+Top, 12:58 to 15:49 UTC (10,256 s)::
+
+    FAIL  electrical   12 of 13 items passed, 3164 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: qin0_data[0], qin0_data[3]
+    PASS  slack        48 of 48 items passed, 3178 s
+    PASS  ir           2 of 2 items passed, 4308 s
+    PASS  clocks       16 of 16 items passed, 9482 s
+    PASS  routing      6 of 6 items passed, 10256 s
+    SIGNOFF FAIL obb_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +11.0 ps (func, SS), hold +6.3 ps, the
+latest port register 26.8 ps from the mean clock arrival at SS (40 ps
+allowed), static drop 1.698% on VDD and 1.503% on VSS, power 918.5 mW,
+cell area 15,660 um2, 101,251 timed endpoints. The port buffer item is
+mended in r70.
