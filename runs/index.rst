@@ -57,7 +57,10 @@ r68     flat   final          -12.4        -0.337     -31.3    n/a       n/a   n
 r69     top    final (ECO)    +10.1        0.0        +4.5     56,978>0  0     see record     `r69 <r69-station-data.rst>`_
 r69     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r69 <r69-station-data.rst>`_
 r70     top    final (ECO)    +10.1        0.0        +4.5     n/a       0     see record     `r70 <r70-port-buffers.rst>`_
+r69     top    sign-off       +11.0        0.0        +6.3     n/a       0     see record     `r69 <r69-station-data.rst>`_
+r69     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r69 <r69-station-data.rst>`_
 r70     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r70 <r70-port-buffers.rst>`_
+r70     top    sign-off       +11.0        0.0        +6.3     n/a       0     see record     `r70 <r70-port-buffers.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

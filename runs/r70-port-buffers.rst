@@ -51,3 +51,37 @@ The dry run of CI on a clean checkout of commit 4290fc3 (``.ci/run`` with an
 empty HOME, 3,347 s, exit 0) rebuilt both levels from synthesis to the same
 ``6_final.def`` files (top b7bef96a, slice fdc3e8e3, by MD5), and
 ``make handoff`` then wrote r70's 19 hand-off views in that checkout.
+
+Sign-off
+--------
+
+``signoff run signoff/obb_top.toml --record`` in a clean checkout of
+d7e357b, with the build folder of the ECO's trial (every stage found up to
+date by content), started 2026-12-26 14:23 UTC. The slice's sign-off
+report was copied there from r69's checkout instead of being run again,
+since the slice's layout is r69's file for file. That was a fault of the
+procedure: the slice's GDS in this build folder was written by a later run
+of its GDS stage, so its bytes differ from the GDS that r69's slice run
+judged, and the top's run did not take that report as the slice's own.
+
+14:23 to 17:14 UTC (10,209 s)::
+
+    PASS  electrical   13 of 13 items passed, 3896 s
+    PASS  slack        48 of 48 items passed, 3900 s
+    PASS  ir           2 of 2 items passed, 7166 s
+    PASS  routing      6 of 6 items passed, 10209 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail obb_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL obb_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port buffer item passes. Setup (+11.0 ps), hold (+6.3 ps) and the port
+skew (26.8 ps at SS) are r69's. Without the slice's report the power check
+counted the slices with no power of their own (56.4 mW in all against
+918.5 mW in r69), so this run's static drop (0.83% on VDD, 1.41% on VSS) is
+no judgement of the chip and is not quoted elsewhere. ``runs/signoff.csv``
+keeps r69's figures, which this run's --record would have replaced with
+that power.
+
+The top of r70 is therefore not signed off. A whole run in the order that
+``make signoff`` keeps, the slice's sign-off in the same build folder first,
+is what remains.
