@@ -85,3 +85,13 @@ that power.
 The top of r70 is therefore not signed off. A whole run in the order that
 ``make signoff`` keeps, the slice's sign-off in the same build folder first,
 is what remains.
+
+The slice's sign-off was then run in that build folder (17:22 to 17:45
+UTC, ``SIGNOFF PASS obb_slice: 29 passed``), and the top's ``levels``
+check alone took it as the slice's own run::
+
+    PASS  levels       1 of 1 items passed, 40 s
+    SIGNOFF PARTIAL obb_top (not signed off): 1 passed; not run: lock, design, bench, ...
+
+A partial run is no sign-off: the whole run of the top in that order is
+still to be made.
