@@ -95,3 +95,8 @@ check alone took it as the slice's own run::
 
 A partial run is no sign-off: the whole run of the top in that order is
 still to be made.
+
+With that report the top's ``power`` and ``ir`` checks, run alone
+(``--only power,ir``, 17:51 to 18:15 UTC, SIGNOFF PARTIAL), counted each
+slice at its 215.5 mW and passed: 918.5 mW in all, static drop 1.698% on
+VDD and 1.503% on VSS against 2.2%, r69's figures.
