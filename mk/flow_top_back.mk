@@ -26,11 +26,19 @@ $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def &: $(TOP)/6_2_eco.hash
 	IN=$(TOP)/6_1_route.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_2_eco.odb DEF=$(TOP)/6_2_eco.def REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/eco.tcl > $(TOP)/logs/6_2_eco.log 2>&1 || (tail -20 $(TOP)/logs/6_2_eco.log; exit 1)
 	@grep -E '^(eco:|worst slack|tns)' $(TOP)/logs/6_2_eco.log
 
-$(TOP)/6_final.hash: $(TOP)/6_2_eco.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/finish.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
+# the top's side of the slice output budgets, by threshold swaps on the routed layout
+$(TOP)/6_3_budget.hash: $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def $(TOP_BACK_LIBS) $(TOP_FLOW) constraints/obb_slice.ports.sdc flow/obb_top/budget.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
+	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_3_budget.odb $(TOP)/6_3_budget.def &: $(TOP)/6_3_budget.hash
+	IN=$(TOP)/6_2_eco.odb IN_DEF=$(TOP)/6_2_eco.def SDC=$(TOP_SDC) SLICE_PORTS_SDC=constraints/obb_slice.ports.sdc $(TOP_BACK_VIEWS) OUT=$(TOP)/6_3_budget.odb DEF=$(TOP)/6_3_budget.def REPORTS=$(TOP)/reports $(TOP_STAGE) flow/obb_top/budget.tcl > $(TOP)/logs/6_3_budget.log 2>&1 || (tail -20 $(TOP)/logs/6_3_budget.log; exit 1)
+	@grep -E '^budget:' $(TOP)/logs/6_3_budget.log
+
+$(TOP)/6_final.hash: $(TOP)/6_3_budget.odb $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/finish.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.hash
-	IN=$(TOP)/6_2_eco.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_final.odb DEF=$(TOP)/6_final.def NETLIST=$(TOP)/6_final.v REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/finish.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -20 $(TOP)/logs/6_final.log; exit 1)
+	IN=$(TOP)/6_3_budget.odb SDC=$(TOP_SDC) $(TOP_BACK_VIEWS) OUT=$(TOP)/6_final.odb DEF=$(TOP)/6_final.def NETLIST=$(TOP)/6_final.v REPORTS=$(TOP)/reports THREADS=$(FLOW_THREADS) $(TOP_STAGE) flow/obb_top/finish.tcl > $(TOP)/logs/6_final.log 2>&1 || (tail -20 $(TOP)/logs/6_final.log; exit 1)
 	@grep -E '^(final:|clock:|worst slack|tns)' $(TOP)/logs/6_final.log
 
 # kit cells and the routed slice from their GDS, the directory SRAMs as black boxes
@@ -49,11 +57,13 @@ $(TOP)/6_final.png: $(TOP)/6_final_png.hash
 	DEF=$(TOP)/6_final.def SLICE_LEF=$(SLICE_VIEWS)/obb_slice.lef IMAGE=$@ $(VIEWER) flow/obb_top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1 || (tail -20 $(TOP)/logs/picture_final.log; exit 1)
 
 # stage databases stay for the ECO and for later looks, though only the final ones are asked for
-.SECONDARY: $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/6_1_route.odb $(TOP)/6_1_route.def $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def
+.SECONDARY: $(TOP)/5_cts.odb $(TOP)/5_cts.def $(TOP)/6_1_route.odb $(TOP)/6_1_route.def $(TOP)/6_2_eco.odb $(TOP)/6_2_eco.def \
+  $(TOP)/6_3_budget.odb $(TOP)/6_3_budget.def
 
-.PHONY: top-cts top-route top-eco top-finish top-gds
+.PHONY: top-cts top-route top-eco top-budget top-finish top-gds
 top-cts: $(TOP)/5_cts.def
 top-route: $(TOP)/6_1_route.def
 top-eco: $(TOP)/6_2_eco.def
+top-budget: $(TOP)/6_3_budget.def
 top-finish: $(TOP)/6_final.def $(TOP)/6_final.png
 top-gds: $(TOP)/6_final.gds
