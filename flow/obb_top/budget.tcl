@@ -130,6 +130,49 @@ foreach entry $over {
   puts [format "budget: %s %.1f ps, %d cells take their SLVT cell" $name $seen $cells]
 }
 
+# The quote inputs. The top's constraints count the quote input delays from the register nearest
+# the mean clock arrival; the top's sign-off finds it among the top's registers, the flat timing
+# among both levels' registers, and there it is a slice register (673.7 ps late at SS on r70's
+# layout). The ECO closes the quote input paths to its own target of 5 ps, and the flat timing of
+# r70 read them about 15 ps worse: -4.8 ps at u_ingress.tail_data0[115] from qin0_valid, whose
+# register was an RVT SDFHx2 with 33.4 ps of setup time at SS. Each register at the end of a quote
+# input path with less than quote_margin of setup here takes the SLVT cell of its drive, as the
+# ECO does below its own threshold, and keeps it only while the worst hold over SS and FF stays
+# where the ECO left it. With a floor of 3 ps instead, 63 registers took the cell and the worst
+# hold came down from 4.5 to 3.0 ps, within the 2 ps that the sign-off has read apart from this
+# flow.
+set quote_ports [get_ports {qin0_valid qin0_data[*] qin1_valid qin1_data[*]}]
+set quote_margin 25.0
+set hold_floor [expr {$before_hold - 0.05}]
+set quote_registers 0
+set quote_kept_rvt 0
+set seen_registers [dict create]
+foreach path_end [find_timing_paths -path_delay max -from $quote_ports -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $quote_margin] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin direction] ne "input"} continue
+  set inst [$pin instance]
+  set inst_name [get_full_name $inst]
+  if {[dict exists $seen_registers $inst_name]} continue
+  dict set seen_registers $inst_name 1
+  set cell [get_property [get_property $inst liberty_cell] name]
+  if {![regexp {^(SDFH[^_]*)_ASAP7_75t_[RL]$} $cell -> base]} continue
+  set master ${base}_ASAP7_75t_SL
+  if {[[ord::get_db] findMaster $master] eq "NULL"} {
+    error "budget: no cell $master for $inst_name"
+  }
+  replace_cell $inst $master
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+    replace_cell $inst $cell
+    incr quote_kept_rvt
+    continue
+  }
+  dict set swapped $inst_name $cell
+  incr quote_registers
+}
+puts [format "budget: %d registers behind quote inputs with less than %.1f ps of setup take their SLVT cell, %d keep theirs for hold" \
+  $quote_registers $quote_margin $quote_kept_rvt]
+
 set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set after_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 foreach entry $over {
