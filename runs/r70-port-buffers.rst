@@ -100,3 +100,14 @@ With that report the top's ``power`` and ``ir`` checks, run alone
 (``--only power,ir``, 17:51 to 18:15 UTC, SIGNOFF PARTIAL), counted each
 slice at its 215.5 mW and passed: 918.5 mW in all, static drop 1.698% on
 VDD and 1.503% on VSS against 2.2%, r69's figures.
+
+A whole ``make signoff SIGNOFF_FLAGS=--record`` of r70's layouts was then
+started in one build folder, in a clean checkout of commit e70c0da with the
+build folder of the dry run of CI at 4290fc3 (every stage found up to date by
+content), at 2026-12-26 19:25 UTC. The checks gave r70's results, and the
+slice ended ``SIGNOFF PASS obb_slice: 28 passed``. The top's run had passed
+19 checks (lock, size, design, structure, equiv, rtl, bench, coverage,
+gatesim, mutants, lvs, placement, drc, grid, crossings, electrical,
+parasitics, slack, corners) when it was stopped at 21:22 UTC, since the
+top's budget stage of r72 had replaced r70's top layout and the machine's
+cores were needed for r72's sign-off. r70's top is therefore not signed off.
