@@ -61,6 +61,10 @@ r69     top    sign-off       +11.0        0.0        +6.3     n/a       0     s
 r69     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r69 <r69-station-data.rst>`_
 r70     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r70 <r70-port-buffers.rst>`_
 r70     top    sign-off       +11.0        0.0        +6.3     n/a       0     see record     `r70 <r70-port-buffers.rst>`_
+r71     top    final (budget) +10.1        0.0        +4.5     n/a       0     see record     `r72 <r72-budget-stage.rst>`_
+r71     flat   final          -4.8         -0.045     -30.7    n/a       n/a   n/a            `r72 <r72-budget-stage.rst>`_
+r72     top    final (budget) +10.1        0.0        +4.7     n/a       0     see record     `r72 <r72-budget-stage.rst>`_
+r72     flat   final          +1.5         0.0        -30.7    n/a       n/a   n/a            `r72 <r72-budget-stage.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

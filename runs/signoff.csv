@@ -15,15 +15,15 @@ obb_slice,timed_endpoints,42850
 obb_slice,wire_length_um,760552
 obb_top,bench_quotes_per_cycle,2
 obb_top,bench_tob_latency_cycles,14
-obb_top,cell_area_um2,15660.1
+obb_top,cell_area_um2,15660.6
 obb_top,core_area_um2,319127
 obb_top,die_area_um2,319127
 obb_top,excepted_endpoints,5430
 obb_top,exceptions,11
-obb_top,hold_slack_ns,0.006308
+obb_top,hold_slack_ns,0.005677
 obb_top,max_delays_ns,0.8
 obb_top,period_ns,0.8
-obb_top,power_mw,918.471
+obb_top,power_mw,918.486
 obb_top,setup_slack_ns,0.011043
 obb_top,synth_cells,58302
 obb_top,timed_endpoints,101251
