@@ -34,7 +34,8 @@ $(TOP)/6_3_budget.odb $(TOP)/6_3_budget.def &: $(TOP)/6_3_budget.hash
 	IN=$(TOP)/6_2_eco.odb IN_DEF=$(TOP)/6_2_eco.def SDC=$(TOP_SDC) SLICE_PORTS_SDC=constraints/obb_slice.ports.sdc $(TOP_BACK_VIEWS) OUT=$(TOP)/6_3_budget.odb DEF=$(TOP)/6_3_budget.def REPORTS=$(TOP)/reports $(TOP_STAGE) flow/obb_top/budget.tcl > $(TOP)/logs/6_3_budget.log 2>&1 || (tail -20 $(TOP)/logs/6_3_budget.log; exit 1)
 	@grep -E '^budget:' $(TOP)/logs/6_3_budget.log
 
-# the two pairs of slice clock pins brought together, by threshold swaps on the trunk's branches
+# the slice clock pins brought earlier on the routed layout: a buffer that every slice pin passes and
+# one that every top register passes take their SLVT cells as a pair of equal gain
 $(TOP)/6_4_trunk.hash: $(TOP)/6_3_budget.odb $(TOP)/6_3_budget.def $(TOP_BACK_LIBS) $(TOP_FLOW) flow/obb_top/trunk.tcl flow/obb_top/ports.tcl flow/obb_top/clock.tcl flow/extract.tcl FORCE
 	@scripts/stamp.sh $@ $(filter-out FORCE,$^)
 

@@ -4,8 +4,7 @@ source flow/obb_top/settings.tcl
 # The slice clock pins brought earlier on the routed layout, with the two levels kept in balance.
 # The clock tree stage places the trunk's buffers and estimates its wires as M7, but the router
 # moves parts of the vertical runs to M5 where the spine's M7 is full, and the spine's signals
-# decide how much: on r72's layout 84 um of the common trunk, 61 um of the north branch and 81 um
-# of the south branch. The slice pins then come later than the tree was built for, and the latest
+# decide how much. The slice pins then come later than the tree was built for, and the latest
 # of them sets the chip's clock insertion. A trunk buffer that takes the SLVT cell of its drive
 # brings every slice pin earlier, and a buffer that every register of the top passes brings the
 # top's registers earlier. This stage swaps such buffers in pairs of equal gain, one on each side,
