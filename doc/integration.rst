@@ -395,5 +395,4 @@ The layout figures in this document rest on the layouts of r69, commit
 the cells of the budget and trunk stages; each section names its run. They
 are not sign-off results. The hand-off
 run and the drop figures name their own runs. Whether each level is
-signed off is recorded in the pending list of the sign-off configuration and
-in the run records.
+signed off is recorded in the README and in the run records.

@@ -20,27 +20,25 @@ scratch files are in ``build/checks/``.
 Results
 -------
 
-The results are those of ``make -k checks`` on the routed layouts of r73,
-run on 2026-12-27 from 02:29 UTC in the main checkout at commit 1fd431a,
-whose only uncommitted changes then were documents and the figures in the
-rows of ``signoff/pending``. The run used 4 threads, while a sign-off run of
-the top and a CI run went on the same machine. The run times are those
-that the targets print, and the figure targets and the four-state run print
-none.
+The results are those of the checks step of ``make signoff THREADS=8``
+on the routed layouts of r73, run on 2026-12-27 from 08:30 to 08:36 UTC in
+a clean checkout of commit 108e358 whose flow had just built both levels
+(run r74). The run times are those that the targets print, and the figure
+targets and the four-state run print none.
 
 ==================== ======================= ================================== ========
 target               level                   result                             run time
 ==================== ======================= ================================== ========
-``equiv-slice``      ``obb_slice``           equivalent                         19 s
-``equiv-top``        ``obb_top``             equivalent                         38 s
+``equiv-slice``      ``obb_slice``           equivalent                         10 s
+``equiv-top``        ``obb_top``             equivalent                         28 s
 ``scan-sim-slice``   ``obb_slice``           8 chains pass                      3 s
-``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     103 s
+``scan-sim-top``     ``obb_top`` with slices 36 chains pass                     57 s
 ``x-check``          ``obb_top`` RTL         pass, one weakness reported        not printed
 ``figures-slice``    ``obb_slice``           pass                               not printed
 ``figures-top``      ``obb_top``             pass                               not printed
 ``figures-clock``    both                    the chip's insertion over its      not printed
                                              limit (fails)
-``flat-timing``      both                    open: four misses, each listed in  67 s
+``flat-timing``      both                    open: four misses, each listed in  68 s
                                              ``signoff/pending``
 ==================== ======================= ================================== ========
 

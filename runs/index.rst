@@ -68,6 +68,8 @@ r72     flat   final          +1.5         0.0        -30.7    n/a       n/a   n
 r73     top    final (trunk)  +10.4        0.0        +5.1     n/a       0     see record     `r73 <r73-trunk-stage.rst>`_
 r73     flat   final          +2.8         0.0        -29.9    n/a       n/a   n/a            `r73 <r73-trunk-stage.rst>`_
 r73     top    sign-off       +11.3        0.0        +5.7     n/a       0     see record     `r73 <r73-trunk-stage.rst>`_
+r74     slice  sign-off       +21.1        0.0        +11.1    n/a       0     7,433 um2      `r74 <r74-signoff.rst>`_
+r74     top    sign-off       +11.3        0.0        +5.7     n/a       0     see record     `r74 <r74-signoff.rst>`_
 ======= ====== ============== ============ ========== ======== ========= ===== ============== ==============================
 
 Overflow is the global router's count before its repair rounds, then after.

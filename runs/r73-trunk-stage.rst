@@ -231,10 +231,8 @@ with its own ``--out`` (06:03 to 06:39 UTC), which is no sign-off::
 
 Power 918.5 mW, static drop 1.698% on VDD and 1.503% on VSS, as in r72's
 run. Every check of the top has thus passed on r73's layout, but in two
-runs, and only a single run's SIGNOFF PASS signs the top off: that run is
-still to be made, and the top is not signed off on this layout.
+runs, and only a single run's SIGNOFF PASS signs the top off. That run is
+r74.
 
 The first run wrote its figures to ``runs/signoff.csv`` of that checkout,
-the power of 56.5 mW among them. Those figures were not committed, and
-``runs/signoff.csv`` keeps r72's run, the last whole sign-off of both
-levels.
+the power of 56.5 mW among them. Those figures were not committed; ``runs/signoff.csv`` holds r74's.

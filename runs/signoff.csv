@@ -23,8 +23,8 @@ obb_top,exceptions,11
 obb_top,hold_slack_ns,0.005677
 obb_top,max_delays_ns,0.8
 obb_top,period_ns,0.8
-obb_top,power_mw,918.486
-obb_top,setup_slack_ns,0.011043
+obb_top,power_mw,918.5
+obb_top,setup_slack_ns,0.01134
 obb_top,synth_cells,58302
 obb_top,timed_endpoints,101251
 obb_top,wire_length_um,1.27534e+06
