@@ -136,11 +136,10 @@ Findings
        levels is 62.2 ps. On the layouts of r58 and r60 the latest sink
        comes at 707.6 ps, the slice pins at 363.6 ps, and the skew is
        83.0 ps. The flat timing extracts both levels with the kit's via
-       resistance (r62), and on the layout of r69 (commit 74e4c2c) it puts
-       the latest sink at 728.5 ps and the slice pins at 385.5 ps, with a
-       skew of 102.9 ps. The top's trunk stage, whose SLVT pair offsets the
-       trunk's runs that the router put on M5, brings them to 719.1 ps and
-       376.1 ps, with the same skew (r73).
+       resistance (r62). On the delivered layout (r73) it puts the latest
+       sink at 719.1 ps and the slice pins at 376.1 ps, with a skew of
+       102.9 ps; the top's trunk stage gives an SLVT pair to offset the
+       trunk's runs that the router puts on M5.
      - insertion and skew script on the flat clock network, every placement
        (r52, r54, r58, r60, r63, r66, r69, r73)
      - open
