@@ -1857,6 +1857,72 @@ module obb_tb;
       focus_percent = 0;
     end
 
+    // The stash field of a commit to a way or to none names no entry: the stash
+    // entry that it names keeps its series, and the commit's ID and entry go
+    // nowhere else. Quotes on the stash entry's series run throughout.
+    begin
+      bit [31:0] stash_series;
+      bit [31:0] absent_id;
+      bit [1:0] slice;
+      bit [1:0] way_slice;
+      bit [8:0] absent_row;
+      bit [2:0] slot;
+      commit_t commit;
+      slot = 3'(model.random_below(STASH_ENTRIES));
+      if (model.plan_stash[slot].valid) fail($sformatf("stash entry %0d already in use", slot));
+      stash_series = new_series();
+      slice = 2'(model.random_below(4));
+      row = free_row(slice, 0);
+      model.plan_stash[slot].valid = 1'b1;
+      model.plan_stash[slot].id = stash_series;
+      model.plan_stash[slot].slice = slice;
+      model.plan_stash[slot].row = row;
+      model.plan_ops.push_back(model.make_commit(PLACE_STASH, slot, stash_series, 1'b1, slice, row, 1'b1, 1'b0));
+      run_plan(1'b1);
+      add_active(stash_series, slice, row);
+      focus_series = stash_series;
+      focus_percent = 30;
+      cycles(100);
+
+      // a new series into a way, each commit naming the stash entry
+      id = new_series();
+      way_slice = slice + 2'd1;
+      row = free_row(way_slice, 1);
+      if (!model.plan_place(id, way_slice, row, 1'b1)) fail("no place");
+      while (model.plan_ops.size() > 0) begin
+        commit = model.plan_ops.pop_front();
+        if (commit.place == PLACE_STASH) fail("the new series went to the stash");
+        commit.stash = slot;
+        wait_write(post_commit(commit), resp);
+        if (resp != OKAY) fail("way commit answered an error");
+      end
+      add_active(id, way_slice, row);
+      cycles(100);
+      drain(2000);
+      check_counters();
+      mode = MODE_RANDOM;
+      cycles(100);
+
+      // a commit to none naming the stash entry, with a valid entry for a series that is not placed
+      absent_id = new_series();
+      absent_row = free_row(slice, 1);
+      write_ok(DIR_ID, absent_id);
+      write_ok(DIR_ENTRY, {20'h0, absent_row, slice, 1'b1});
+      posted_known = 1'b0;
+      wait_write(post_write(DIR_COMMIT, {22'h0, 1'b0, 1'b0, 1'b0, slot, 2'b00, PLACE_NONE}, 4'hF, 0), resp);
+      if (resp != OKAY) fail("commit to none answered an error");
+      for (int n = 0; n < 4; n++) begin
+        push_pair(1'b1, side_quote(absent_id, 300 + 32'(n), 1, 0, 0), 1'b1, side_quote(absent_id, 0, 0, 400 - 32'(n), 1));
+      end
+      wait_directed(200);
+      cycles(100);
+      focus_percent = 0;
+      drain(2000);
+      check_counters();
+      $display("stash entry %0d, series %08h: named by a way commit and by a commit to none", slot, stash_series);
+      mode = MODE_RANDOM;
+    end
+
     // back-to-back commands, and a read while they wait
     clear_pending = 1'b1;
     id = new_series();
