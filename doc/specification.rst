@@ -880,8 +880,10 @@ run                      checks
 ``row_reuse``            a series moved under continuous traffic on both
                          streams with the drain marker, ``drained`` and a row
                          clear, a freed row reused
-``commands``             register map, commits, back to back commands, AW and W
-                         in every order, reads during a command, counters
+``commands``             register map, commits, a stash entry kept through a
+                         commit to a way and one to none that name it in their
+                         stash field, back to back commands, AW and W in every
+                         order, reads during a command, counters
 ``book_clear``           a book clear under traffic, every accepted quote's
                          record sent before the ladders clear
 ``reset_core``           ``rst_n`` alone in mid-traffic at its minimum length,

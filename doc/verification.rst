@@ -215,6 +215,15 @@ Misses and weaknesses
   never copies a series into a free stash entry, so the placement rule for
   such paths (*Oshun-OBB interface*, Directory) is not exercised. The
   ``directory_fill`` run checks hits only after the whole set is written.
+- The top's bench holds back every quote whose outcome depends on when a
+  commit in progress acts (``safe`` in the testbench): from the write of
+  ``DIR_COMMIT`` to its response, no quote of a series that the commit
+  changes is offered. No run therefore checks on which side of a commit a
+  quote accepted near the edge that takes it is looked up (*Oshun-OBB
+  interface*, section Commands), and a commit that wrote its entry at another
+  edge between its write and its response would not be seen. The early stash
+  write of the fault under Mutants and coverage is of this kind; the bench
+  catches that fault by its other effect.
 - The flat budget verdicts are judged on setup at SS in ``func`` only; the
   minimum port delays are not judged against what the top delivers at FF.
 - The flat timing of r73 ends ``FLAT TIMING OPEN`` with the four misses
@@ -378,6 +387,64 @@ top waits for the 2,048-cycle sweep after a core reset, which is longer than
 the doubled ladder clear of mutant 98. It ignores ``clear_busy`` for 8 cycles
 after ``clear`` (mutant 105), and it never gives the slice a reset shorter
 than two cycles (mutant 96).
+
+A fault outside the command's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One fault that the mutant check does not draw passed every run of the bench
+at commit fd4df6e. In ``rtl/obb_directory_control.sv``, line 198, it puts an
+OR for the AND in the stash write enable:
+
+.. code-block:: systemverilog
+
+   assign stash_write = commit_go | (commit_place == 2'd2);
+
+Every commit to a way or to none then also writes the stash entry that its
+stash field names, with its ``DIR_ID`` and ``DIR_ENTRY``, and a commit to the
+stash writes its entry from the edge after the core takes it for as long as
+no later command is taken. Read against the runs, no commit to a way or to
+none named a stash entry that held a series. Those commits all name entry 0.
+The runs that use stash entries write them after their last commit to a way
+(entry 5 in ``smoke``; in ``directory_fill`` the stash commits end each set,
+and the core reset between the two sets clears the stash). The copies that
+the fault left in entry 0 held either an invalid entry or the ID of a series
+that a way holds, which the lookup finds first. The early write is not seen
+either, for the reason given under Misses and weaknesses.
+
+The ``commands`` run now has a step for it. It places a new series in a
+random stash entry, with 30% of the offers on it from then on,
+places another new series in a way with each of its commits naming that
+entry, and drains and compares the counters. It then commits to none naming
+that entry, with a valid ``DIR_ENTRY`` and the ID of a series that is not
+placed, sends four pairs of quotes on that series, and drains and compares
+the counters again. The model ignores the stash field of a commit to a way
+or to none, as *Oshun-OBB interface*, section Commands, specifies.
+
+The step was seen to fail on the fault, made by hand in a copy of the RTL in
+the build folder, with the bench of commit 54361dd. The unmodified RTL passes
+every run below:
+
+====================================== ==============================================================
+simulator, start state, seeds          outcome with the fault
+====================================== ==============================================================
+Verilator, zeros, seeds 1, 2, 3        ``commands`` fails with 18 mismatches each. After the commit
+                                       to a way, records of the stash series never arrive (12, 7 and
+                                       13 owed) and ``MISSES0`` reads more than the model (seed 1:
+                                       0x9c, expected 0x7f). After the commit to none, eight records
+                                       of the series that is not placed arrive, whose quotes the
+                                       model counts as misses
+Verilator, all ones, seeds 1, 2, 3     ``commands`` fails at the same first cycles
+four-state simulator, seeds 1, 2, 3    ``commands`` fails at the same first cycles
+Verilator, zeros, seed 1, every run    only ``commands`` fails; the other twelve runs pass
+====================================== ==============================================================
+
+``make test THREADS=8`` on the same bench and the unmodified RTL passed on
+2026-12-27: every run of ``make bench`` (``commands`` 0.15 s, all runs
+4.32 s) and the sign-off command's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` at both levels, with 100% of lines and branches
+and of all mutants by the design's own bench, 90% of the top's control
+mutants (survivor 100 the only one named) and 85% of the slice's.
+``make bench-four-state`` passed every run in the same session.
 
 Bench of the slice alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
